@@ -12,7 +12,7 @@ crozon_fec_BLACKBOXES := fec_port
 
 # placement and routing stages, each saved as build/LEVEL/STAGE.odb and .def
 PLACE_STAGES := 2_floorplan 3_pins 4_macros 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
-ROUTE_STAGES := 10_clock_tree 11_global_route 12_detail_route 13_finish
+ROUTE_STAGES := 10_clock_tree 11_global_route 12_detail_route 13_eco 14_finish
 
 # stage scripts: the level's own where it has one
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
@@ -67,8 +67,9 @@ build/$(1)/10_clock_tree.odb: build/$(1)/9_detail_place.odb constraints/$(1).fun
   flow/scenes.tcl flow/stage_report.tcl
 build/$(1)/11_global_route.odb: build/$(1)/10_clock_tree.odb
 build/$(1)/12_detail_route.odb: build/$(1)/11_global_route.odb
-build/$(1)/13_finish.odb: build/$(1)/12_detail_route.odb
-build/$(1)/final.def build/$(1)/final.v: build/$(1)/13_finish.odb ;
+build/$(1)/13_eco.odb: build/$(1)/12_detail_route.odb flow/scenes.tcl flow/stage_report.tcl
+build/$(1)/14_finish.odb: build/$(1)/13_eco.odb
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/14_finish.odb ;
 
 $(1)-route: build/$(1)/12_detail_route.odb
 	@grep -h "^worst\|^tns\|^Design area\|^cells" build/$(1)/10_clock_tree.rpt build/$(1)/11_global_route.rpt
@@ -115,10 +116,10 @@ build/crozon_fec/final.gds: build/fec_port/final.gds
 VIEW_CORNERS := slow typical fast
 PARTITION_VIEWS := build/fec_port/views/fec_port.lef $(foreach corner,$(VIEW_CORNERS),build/fec_port/views/fec_port_$(corner).lib)
 views: $(PARTITION_VIEWS)
-build/fec_port/views/fec_port.lef: build/fec_port/13_finish.odb flow/views.tcl flow/views_lef.tcl
+build/fec_port/views/fec_port.lef: build/fec_port/14_finish.odb flow/views.tcl flow/views_lef.tcl
 	@mkdir -p $(@D)
 	LEVEL=fec_port $(ROUTER_RUN) -log build/fec_port/views/views.log flow/views.tcl > /dev/null || (tail -20 build/fec_port/views/views.log; false)
-build/fec_port/views/fec_port_%.lib: build/fec_port/13_finish.odb flow/views.tcl constraints/fec_port.func.sdc
+build/fec_port/views/fec_port_%.lib: build/fec_port/14_finish.odb flow/views.tcl constraints/fec_port.func.sdc
 	@mkdir -p $(@D)
 	LEVEL=fec_port CORNER=$* $(ROUTER_RUN) -log build/fec_port/views/views_$*.log flow/views.tcl > /dev/null || (tail -20 build/fec_port/views/views_$*.log; false)
 

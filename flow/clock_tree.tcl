@@ -146,10 +146,81 @@ foreach inst $partitions {
   }
 }
 
+# late branches
+# Behind each port's clock mux the builder pads a short branch to the
+# tree's depth without counting the mux's own delay. Port 3's reset
+# register, which heads a scan chain and so counts as a port register, came
+# 56 ps after the mean arrival (R12) against the 47 ps allowed. A register
+# more than half a buffer late loses buffers from its own unbranched chain,
+# nearest first, until it is not.
+proc clock_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc chain_buffer {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_buffers} {
+      return ""
+    }
+    set input_net [[$driver findITerm A] getNet]
+    if {[$input_net getITermCount] == 2 && [$input_net getBTermCount] == 0} {
+      return $driver
+    }
+    set net $input_net
+  }
+  return ""
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_pins [register_clock_pins]
+set total 0.0
+foreach pin $register_pins {
+  set total [expr {$total + [clock_arrival $pin]}]
+}
+set mean_arrival [expr {$total / [llength $register_pins]}]
+set clock_branch_tolerance 17.0
+foreach pin $register_pins {
+  set iterm [$block findITerm [get_full_name $pin]]
+  while {[clock_arrival $pin] - $mean_arrival > $clock_branch_tolerance} {
+    set buffer [chain_buffer $iterm]
+    if {$buffer eq ""} {
+      break
+    }
+    puts "Late branch [get_full_name $pin]: [format %.1f [expr {[clock_arrival $pin] - $mean_arrival}]] ps after the mean, [$buffer getName] removed"
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+  }
+}
+
 # timing with the tree
 set ::clock_tree_built 1
 source flow/scenes.tcl
 estimate_parasitics -placement
+
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
-read_db $build_dir/12_detail_route.odb
+read_db $build_dir/13_eco.odb
 
 filler_placement $fill_cells
 global_connect
@@ -15,8 +15,8 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-write_db $build_dir/13_finish.odb
-write_def $build_dir/13_finish.def
+write_db $build_dir/14_finish.odb
+write_def $build_dir/14_finish.def
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 write_verilog -remove_cells $fill_cells $build_dir/final_logic.v
@@ -28,5 +28,5 @@ source flow/scenes.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
-set stage 13_finish
+set stage 14_finish
 source flow/stage_report.tcl

@@ -13,6 +13,35 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # a buffer at each of them.
 if {[info exists port_buffer] && $port_buffer ne ""} {
   buffer_ports -buffer_cell $port_buffer
+
+  # Inputs under case analysis in the SDC are left out by buffer_ports, so
+  # they get their buffers here. The clock's root buffer comes with the
+  # tree, and unconnected scan inputs get theirs when the chains are stitched.
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $port_buffer]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$port getName] in $unbuffered_ports || [$net getITermCount] == 0} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+        set buffered 1
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_[$net getId]]
+    set buffered_net [odb::dbNet_create $block port_buffered_[$net getId]]
+    foreach iterm [$net getITerms] {
+      $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    puts "Port buffer [$buffer getName] on [$port getName]"
+  }
 }
 # The router's own placer options, such as its seed, come from the tool
 # settings.

@@ -119,6 +119,16 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   set chain [lindex $chains $c]
   set index [expr {$scan_chain_first_port + $c}]
   set scan_in [$block findNet "scan_in\[$index\]"]
+  if {[info exists port_buffer] && $port_buffer ne ""} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_in_buffer_$index]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+    [$buffer findITerm A] connect $scan_in
+    [$buffer findITerm Y] connect $buffered
+    lassign [[lindex $chain 0] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set scan_in $buffered
+  }
   [[lindex $chain 0] findITerm SI] connect $scan_in
   for {set i 1} {$i < [llength $chain]} {incr i} {
     set previous [[[lindex $chain [expr {$i - 1}]] findITerm QN] getNet]

@@ -44,6 +44,8 @@ set sram_clock_lead 2
 # timing repair (ps)
 set setup_margin 10
 set hold_margin 10
+# The ECO on the extracted layout needs little in hand.
+set eco_hold_margin 5
 
 # routing
 set layer_adjustment 0.25

@@ -7,7 +7,7 @@ file mkdir $view_dir
 if {[info exists ::env(CORNER)]} {
   set corners $::env(CORNER)
   source flow/libraries.tcl
-  read_db $build_dir/13_finish.odb
+  read_db $build_dir/14_finish.odb
 
   # The view's SDC has no driving cell, which would be counted into every
   # arc, and leaves scan_en free so that the shift arcs stay in the view.

@@ -1,6 +1,6 @@
 # LEF, netlist and SDC of the routed partition
 source flow/libraries.tcl
-read_db $build_dir/13_finish.odb
+read_db $build_dir/14_finish.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 write_sdc $view_dir/$top.sdc

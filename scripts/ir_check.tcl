@@ -15,8 +15,8 @@ proc fail {message} {
 
 if {[info exists ::env(LAYOUT)]} {
   set layout $::env(LAYOUT)
-} elseif {[file exists $build_dir/12_detail_route.odb]} {
-  set layout $build_dir/12_detail_route.odb
+} elseif {[file exists $build_dir/13_eco.odb]} {
+  set layout $build_dir/13_eco.odb
 } else {
   set layout $build_dir/9_detail_place.odb
 }

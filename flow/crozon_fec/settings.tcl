@@ -77,6 +77,7 @@ set m9_strap_offset [expr {fmod($bump_x - $core_margin, $mesh_strap_pitch)}]
 # Most of the top's ports meet a partition's pins or logic with no cell
 # between, so each port gets a buffer of its own.
 set port_buffer BUFx2_ASAP7_75t_R
+set unbuffered_ports {clk}
 
 # clock tree
 set block_clock_pin clk

@@ -26,11 +26,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # register files
-# Their supply pins run east-west on M4 and take vias from the M5 straps
-# above them.
+# Their supply pins run east-west on M4, 45 a rail. Each memory draws about
+# 11 mA, which the core's M5 straps, one pair in 5.4 um, carried from its
+# pins to the M6 straps with 0.63% of drop (R10). Over the memories the M5
+# straps come every $sram_m5_pitch um, each with a via to every pin of its
+# rail and to every M6 strap of its rail that crosses it.
+# The grid reaches $sram_grid_halo um round each memory, inside the rows'
+# halo, so that the core's straps still reach every row.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-  -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
+  -halo [lrepeat 4 $sram_grid_halo]
+add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -28,6 +28,10 @@ set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_offset 0.513
+# Over the register files M5 straps come five times as often.
+set sram_m5_pitch 1.08
+set sram_m5_offset 0.5
+set sram_grid_halo 1.0
 
 # M6 band
 # The top runs its east-west lane buses on M6 over the south of the
@@ -83,3 +87,8 @@ set scan_phase_order {clk}
 # checks
 set utilization_limit 48
 set supply_pin_layer M6
+
+# timing repair (ps)
+# Timed flat with the top, the partition's own hold paths read 4 to 6 ps
+# worse than in its own run, so it keeps 16 ps in hand.
+set hold_margin 16
