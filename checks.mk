@@ -92,7 +92,40 @@ ir-check-fails: build/crozon_fec/bumps.csv
 	  echo "IR check passed a top fed at one corner"; false; \
 	fi
 
+# flat timing of the macro, with the partition's routed netlist and SPEF in
+# every copy, each mode and corner in a session of its own
+.PHONY: check-flat-timing check-flat-timing-fails
+FLAT_INPUTS := build/crozon_fec/final.v build/crozon_fec/final.spef build/fec_port/final.v build/fec_port/final.spef
+
+# The finish stage writes the SPEF after the final netlist.
+build/fec_port/final.spef build/crozon_fec/final.spef: build/%/final.spef: build/%/final.v ;
+
+check-flat-timing: $(FLAT_INPUTS)
+	@mkdir -p build/checks
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  report=build/checks/flat_timing_$${mode}_$${corner}.txt; \
+	  MODE=$$mode CORNER=$$corner $(ROUTER_RUN) scripts/flat_timing.tcl > $$report || status=1; \
+	  grep -E "^(PASS|FAIL)" $$report || status=1; \
+	done; done; exit $$status
+
+# The flat check must fail on a clock it can't meet and on a copy without
+# parasitics, each for its own reason.
+check-flat-timing-fails: $(FLAT_INPUTS)
+	@mkdir -p build/checks
+	@MODE=func CORNER=slow SDC=tests/cases/flat_fast_clock.sdc $(ROUTER_RUN) scripts/flat_timing.tcl \
+	  > build/checks/flat_timing_fast_clock.txt && { echo "flat timing passed a clock it can't meet"; exit 1; }; \
+	grep "^FAIL func slow: setup WNS -" build/checks/flat_timing_fast_clock.txt \
+	  || { grep -E "^(PASS|FAIL)" build/checks/flat_timing_fast_clock.txt; exit 1; }
+	@echo "flat timing check failed on tests/cases/flat_fast_clock.sdc as it should"
+	@spef=build/fec_port/final.spef; \
+	MODE=func CORNER=slow PORT_SPEF="$$spef $$spef tests/cases/flat_port_clock_only.spef $$spef" \
+	  $(ROUTER_RUN) scripts/flat_timing.tcl > build/checks/flat_timing_clock_only.txt \
+	  && { echo "flat timing passed a copy without parasitics"; exit 1; }; \
+	grep "^FAIL func slow: [0-9]* nets of u_port2 have no parasitics" build/checks/flat_timing_clock_only.txt \
+	  || { grep -E "^(PASS|FAIL)" build/checks/flat_timing_clock_only.txt; exit 1; }
+	@echo "flat timing check failed on u_port2 with tests/cases/flat_port_clock_only.spef as it should"
+
 # Every level from the RTL to GDS, the sign-off command on each, and the
 # project's own checks on the results
 .PHONY: signoff
-signoff: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop
+signoff: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-flat-timing
