@@ -280,7 +280,13 @@ tracks. One third of all M6 tracks is about 850, which the band provides at
 850 / (84 - 12) x 5.4 = 64 um.
 
 Its grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are
-the M6 straps.
+the M6 straps. A register file draws about 11 mA through 45 M4 supply
+stripes a rail. With only the core's M5 straps (a pair every 5.4 um) over
+it, the memories dropped 0.63% against the partition's 0.4% share, so the
+memories get M5 straps of their own every 1.08 um, with vias to every M4
+stripe and every M6 strap that crosses them. The rows above the last regular
+M6 pair then read the worst drop, 0.47%, and one more M6 pair runs just under
+the core's north edge.
 
 Top
 ^^^
@@ -347,3 +353,12 @@ Hold                      Closed at the fast corner in both modes without costin
 
 The memory views are abstracts with a typical-only timing model. Every figure
 that rests on them (memory paths, memory power) is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``450a6ee``. Every routed layout and full
+sign-off run from R10 on was built from it, and the layout changes since
+then (power grid, port buffers, clock branches, the ECO stage) touch no RTL. A later RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit.
+

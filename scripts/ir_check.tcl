@@ -43,6 +43,8 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/$mode.spef
+  read_spef $out_dir/$mode.spef
   set stage routed
 } else {
   estimate_parasitics -placement

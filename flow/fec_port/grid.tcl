@@ -21,6 +21,16 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
   -pitch $strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $strap_pitch -offset $m6_strap_offset -extend_to_boundary
+# The rows above the last M6 pair lie up to 4.6 um from it and read the
+# partition's worst drop (0.47%, R13), so one more pair runs along the core's
+# north edge.
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $strap_pitch -offset $m6_north_offset -number_of_straps 1 -extend_to_boundary
+# The rows' east ends beside the receive memories, 1.5 um from the last
+# regular M5 pair on 18 nm rails, read the worst drop of the own check,
+# where the memories' clock buffers stand, so one more pair runs there.
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $strap_pitch -offset $m5_east_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -25,9 +25,13 @@ set strap_pitch 5.4
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_offset 0.3
+# one more pair at the rows' east ends, beside the receive memories
+set m5_east_offset 87.9
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_offset 0.513
+# one more pair under the core's north edge
+set m6_north_offset [expr {$die_height - 2 * $core_margin - 1.2}]
 # Over the register files M5 straps come five times as often.
 set sram_m5_pitch 1.08
 set sram_m5_offset 0.5
