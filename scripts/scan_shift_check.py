@@ -307,16 +307,20 @@ class Graph:
         return found
 
     def driving_port(self, net):
-        """The input port behind a net's buffers, if any."""
+        """The input port behind a net's buffers and inverter pairs, if any."""
+        inversions = 0
         for _ in range(16):
             if net is None:
                 return None
             if net in self.inputs:
-                return self.inputs[net][0]
+                return self.inputs[net][0] if inversions % 2 == 0 else None
             if net not in self.drivers:
                 return None
             instance, _ = self.drivers[net]
-            if not re.match(r"(BUF|HB)", self.instance_pins[instance][0]):
+            master = self.instance_pins[instance][0]
+            if master.startswith("INV"):
+                inversions += 1
+            elif not re.match(r"(BUF|HB)", master):
                 return None
             net = self.pin_net(instance, "A")
         return None
