@@ -141,6 +141,13 @@ build/fec_port/abstract/fec_port_%.lib: build/fec_port/9_detail_place.odb flow/a
 build/%/layout.png: build/%/9_detail_place.odb flow/image.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > build/$*/image.log 2>&1
 
+# routed pictures for runs/, 800 pixels at most and 64 colours
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),build/$(level)/routed.png)
+build/%/routed.png: build/%/14_finish.odb flow/image.tcl
+	LEVEL=$* STAGE=14_finish QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > build/$*/image.log 2>&1
+	convert build/$*/layout.png -resize 800x800 -colors 64 $@
+
 # continuous integration: the partition to global placement, its checks, and
 # the equivalence of that netlist with the RTL. Every check runs, and the
 # target fails at the end if any of them failed.
