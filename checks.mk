@@ -26,19 +26,19 @@ checks: check-xprop check-slvt check-scan
 check-xprop:
 	SIM_RUN="$(SIM_RUN)" scripts/xprop_check.sh
 
-check-slvt: build/fec_port/9_detail_place.def build/crozon_fec/9_detail_place.def
+check-slvt: build/fec_port/final.def build/crozon_fec/final.def
 	tclsh scripts/slvt_share.tcl $^
 
 check-scan: check-scan-fec_port check-scan-crozon_fec
 
-check-scan-fec_port: build/fec_port/9_detail_place.odb
+check-scan-fec_port: build/fec_port/final.v
 	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift_check.py --top fec_port \
-	  --netlist build/fec_port/9_detail_place.v --report fec_port=build/fec_port/scan_chains.txt \
+	  --netlist build/fec_port/final_logic.v --report fec_port=build/fec_port/scan_chains.txt \
 	  --out build/checks/scan_fec_port
 
-check-scan-crozon_fec: build/crozon_fec/9_detail_place.odb
+check-scan-crozon_fec: build/crozon_fec/final.v build/fec_port/final.v
 	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift_check.py --top crozon_fec \
-	  --netlist build/crozon_fec/9_detail_place.v --netlist build/fec_port/9_detail_place.v \
+	  --netlist build/crozon_fec/final_logic.v --netlist build/fec_port/final_logic.v \
 	  --report crozon_fec=build/crozon_fec/scan_chains.txt --report fec_port=build/fec_port/scan_chains.txt \
 	  --out build/checks/scan_crozon_fec
 
