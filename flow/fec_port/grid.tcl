@@ -43,12 +43,19 @@ add_pdn_connect -grid core -layers {M5 M6}
 # rail and to every M6 strap of its rail that crosses it.
 # The grid reaches $sram_grid_halo um round each memory, inside the rows'
 # halo, so that the core's straps still reach every row.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-  -halo [lrepeat 4 $sram_grid_halo]
-add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch $sram_m5_pitch -offset $sram_m5_offset
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# A memory's M4 stripes end 24 nm short of its signal pins, so a V4 via on
+# a stripe's end breaks the M4 spacing rule against the pins (M4.S.2, R17).
+# Each column's straps are set so that the pair nearest the pin edge stays
+# 0.3 um from it.
+foreach {grid orientation offset} [list sram_west $tx_sram_orientation $sram_m5_offset_west \
+    sram_east $rx_sram_orientation $sram_m5_offset_east] {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $sram_masters -orient $orientation \
+    -halo [lrepeat 4 $sram_grid_halo]
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $sram_m5_pitch -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 

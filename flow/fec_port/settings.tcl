@@ -34,7 +34,8 @@ set m6_strap_offset 0.513
 set m6_north_offset [expr {$die_height - 2 * $core_margin - 1.2}]
 # Over the register files M5 straps come five times as often.
 set sram_m5_pitch 1.08
-set sram_m5_offset 0.5
+set sram_m5_offset_west 0.2
+set sram_m5_offset_east 0.5
 set sram_grid_halo 1.0
 
 # M6 band
