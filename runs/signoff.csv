@@ -1,14 +1,14 @@
 name,figure,value
 fec_port,bench_pcs_blocks_per_kcycle,1470.6
-fec_port,cell_area_um2,6496.02
+fec_port,cell_area_um2,6449.29
 fec_port,core_area_um2,19744.2
 fec_port,die_area_um2,20393.9
 fec_port,excepted_endpoints,0
 fec_port,exceptions,2
-fec_port,hold_slack_ns,0.014958
+fec_port,hold_slack_ns,0.01349
 fec_port,period_ns,0.941
-fec_port,power_mw,89.9928
-fec_port,setup_slack_ns,0.059292
+fec_port,power_mw,89.8764
+fec_port,setup_slack_ns,0.042195
 fec_port,synth_cells,37131
 fec_port,timed_endpoints,35853
-fec_port,wire_length_um,299770
+fec_port,wire_length_um,298047
