@@ -58,12 +58,12 @@ First review
      - At the middle cut 800 crossbar bits and about 270 bus wires meet about 700 free tracks, and counter memories in the middle of the strip block M1 to M4 there.
      - high
      - Counter memories, flush engine and configuration decoder at the west end, one broadcast register bus and one daisy-chained read return, no macro in the middle of the strip, and a partition M6 band leaving a third of the M6 tracks free.
-     - ``check_floorplan`` (band free tracks, memories at the west end); top global route with an east-west swap mapping not yet run
+     - ``check_floorplan`` (band free tracks, memories at the west end); the routed top (R19, ``runs/second_route.rst``), since the crossbar's wires are the same for every mapping and all of them cross the middle cut: global route left 42 tracks of overflow on 42 gcell edges, none short of tracks, and detailed routing ended with no violation
    * - DR-9
      - Cells and area leave out hold buffers and tree growth. At five buffers a memory input, eight memories need 3,200 to 5,760 cells.
      - medium
      - Memory hold met by early clocks and flops beside the pins, growth to placed cells measured at the first placement, outline sized from it.
-     - ``runs/first_placement.rst`` (outline sized from R4); cell counts at route in ``runs/``
+     - ``runs/first_placement.rst`` (outline sized from R4); routed cell counts in ``runs/README.rst`` (42,277 a partition in R18, 44.4% utilization; memory hold met at every corner in R18's sign-off)
    * - DR-10
      - The top's 2.0% IR share fails with one feed point a bump.
      - medium

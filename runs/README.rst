@@ -22,6 +22,13 @@ R9    -            fec_port    routed, flow only      +34.1    0        +10.8   
 R10   ``cd6d4f1``  fec_port    routed, sign-off       +66.0    0        +3.2      0        0     6,465 cells   42,431   ``first_route.rst``
 R11   -            crozon_fec  routed, flow only      +36.1    0        -3.9      0        0     -             31,981   ``first_route.rst``
 R12   ``cd6d4f1``  crozon_fec  routed, sign-off       +101.5   0        -9.8      0        0     -             31,879   ``first_route.rst``
+R13   ``17638e0``  fec_port    routed, sign-off       +87.3    0        +14.8     0        0     -             42,459   ``second_route.rst``
+R14   ``17638e0``  crozon_fec  routed, flow only      +75.7    0        +18.1     0        0     -             32,171   ``second_route.rst``
+R15   -            both        routed, flow only      +74.8    0        +15.6     0        0     -             -        ``second_route.rst``
+R16   ``721fe36``  fec_port    routed, sign-off       +59.3    0        +15.0     0        0     6,496 cells   42,679   ``second_route.rst``
+R17   ``721fe36``  crozon_fec  routed, sign-off       +64.7    0        +15.3     0        40    -             32,304   ``second_route.rst``
+R18   ``d16c24c``  fec_port    routed, sign-off       +42.2    0        +13.5     0        0     6,449 cells   42,277   ``second_route.rst``
+R19   ``d16c24c``  crozon_fec  routed, sign-off       +62.5    0        +16.8     0        0     -             32,551   ``second_route.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -34,4 +41,7 @@ memories). From R8 on, slack is sign-off's where a run was signed off
 (setup at the slow corner, hold at the fast one, extracted), and the flow's
 extracted figure otherwise; overflow counts gcell edges short of tracks.
 R8, R9 and R11 ran working copies on the way to ``cd6d4f1``, whose record
-says what each lacked.
+says what each lacked. R13's slack is the flow's, because only an excerpt
+of its sign-off report was kept; R15 was a working copy of both
+levels with only the north M6 pair, and its figures are the flat timing
+check's.
