@@ -2,11 +2,11 @@
 
 SIGNOFF ?= signoff
 
-.PHONY: ci model-test function-checks early-checks checks check-xprop check-slvt check-scan \
+.PHONY: ci model-test function-checks early-checks checks check-xprop check-xbar check-slvt check-scan \
   check-scan-fec_port check-scan-crozon_fec check-fails
 
 # the test command of the README
-ci: model-test function-checks ci-flow early-checks check-floorplan-fails check-fails check-xprop
+ci: model-test function-checks ci-flow early-checks check-floorplan-fails check-fails check-xprop check-xbar
 	@echo "ci: all stages passed"
 
 model-test:
@@ -21,10 +21,13 @@ early-checks: build/fec_port/8_scan_stitch.odb build/crozon_fec/synth.v
 	$(SIGNOFF) run signoff/fec_port.toml --early build/fec_port/8_scan_stitch.def --out build/ci/fec_port_early
 	$(SIGNOFF) run signoff/crozon_fec.toml --early build/crozon_fec/synth.v --out build/ci/crozon_fec_early
 
-checks: check-xprop check-slvt check-scan
+checks: check-xprop check-xbar check-slvt check-scan
 
 check-xprop:
 	SIM_RUN="$(SIM_RUN)" scripts/xprop_check.sh
+
+check-xbar:
+	SIM_RUN="$(SIM_RUN)" scripts/xbar_latency_check.sh
 
 check-slvt: build/fec_port/final.def build/crozon_fec/final.def
 	tclsh scripts/slvt_share.tcl $^
@@ -49,6 +52,10 @@ check-fails:
 	  --out build/checks/xprop_fails > build/checks/xprop_fails.txt && { echo "reset check passed a register without reset"; exit 1; }; \
 	grep -q "cfg_out_valid: X or Z" build/checks/xprop_fails.txt || { cat build/checks/xprop_fails.txt; exit 1; }
 	@echo "reset check failed on tests/cases/xprop_no_reset.patch as it should"
+	@SIM_RUN="$(SIM_RUN)" scripts/xbar_latency_check.sh --patch tests/cases/xbar_late_lane.patch \
+	  --out build/checks/xbar_fails > build/checks/xbar_fails.txt && { echo "crossbar check passed a late lane"; exit 1; }; \
+	grep -q "assertion failed at u_lane_xbar_tx.g_output\[5\]" build/checks/xbar_fails.txt || { cat build/checks/xbar_fails.txt; exit 1; }
+	@echo "crossbar latency check failed on tests/cases/xbar_late_lane.patch as it should"
 	@tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.def > build/checks/slvt_fails.txt && { echo "SLVT check passed 37.5% SLVT"; exit 1; }; \
 	grep -q "SLVT 37.5% is over" build/checks/slvt_fails.txt || { cat build/checks/slvt_fails.txt; exit 1; }
 	@echo "SLVT check failed on tests/cases/slvt_heavy.def as it should"
@@ -128,4 +135,4 @@ check-flat-timing-fails: $(FLAT_INPUTS)
 # Every level from the RTL to GDS, the sign-off command on each, and the
 # project's own checks on the results
 .PHONY: signoff
-signoff: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-flat-timing
+signoff: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar check-flat-timing
