@@ -379,6 +379,11 @@ each write of CONTROL makes them search for lock again.
 AM_PERIOD values below 2 act as 2. A new value is taken by each direction at
 the end of its next reset.
 
+The STATUS fields are read in one cycle but are not one snapshot. RX aligned
+(bit 3) is registered from the lane lock bits, so it falls one cycle after
+the first lane lock bit falls, and a read in that cycle shows the port
+aligned with that lane's lock bit already 0.
+
 Top registers (target 8)
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
