@@ -18,7 +18,7 @@ ROUTE_STAGES := 10_clock_tree 11_global_route 12_detail_route 13_eco 14_finish
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 stage_script = $(firstword $(wildcard flow/$(1)/$(call stage_name,$(2)).tcl) flow/$(call stage_name,$(2)).tcl)
 
-.PHONY: all help ci-flow check-floorplan-fails views \
+.PHONY: all help ci-flow check-floorplan-fails views handoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-place $(level)-route $(level)-gds $(level)-signoff $(level)-early $(level)-clean) \
   fec_port-abstract
 .DELETE_ON_ERROR:
@@ -31,7 +31,8 @@ help:
 	@echo "make fec_port-abstract                    the partition's LEF and Liberty views of its placement"
 	@echo "make LEVEL-route                          clock tree, global and detailed route"
 	@echo "make LEVEL-gds                            fill, final DEF and netlist, and the merged GDS"
-	@echo "make views                                the routed partition's hand-off views"
+	@echo "make views                                the routed partition's views, which the top reads"
+	@echo "make handoff                              the routed macro's views, IR maps and hold reports"
 	@echo "make LEVEL-signoff                        the whole sign-off run of the level"
 	@echo "make LEVEL-early                          early sign-off of the level's constraints on its placement"
 	@echo "make ci-flow                              the partition to global placement, checks and equivalence"
@@ -122,6 +123,39 @@ build/fec_port/views/fec_port.lef: build/fec_port/14_finish.odb flow/views.tcl f
 build/fec_port/views/fec_port_%.lib: build/fec_port/14_finish.odb flow/views.tcl constraints/fec_port.func.sdc
 	@mkdir -p $(@D)
 	LEVEL=fec_port CORNER=$* $(ROUTER_RUN) -log build/fec_port/views/views_$*.log flow/views.tcl > /dev/null || (tail -20 build/fec_port/views/views_$*.log; false)
+
+# hand-off views of the routed macro, one kind or corner a session, with its
+# IR maps and hold reports in both modes
+HANDOFF := build/handoff
+HANDOFF_VIEWS := $(HANDOFF)/crozon_fec.gds $(HANDOFF)/crozon_fec.lef $(HANDOFF)/crozon_fec.v \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/crozon_fec_$(corner).lib $(HANDOFF)/fec_port_$(corner).spef) \
+  $(foreach mode,func shift,$(HANDOFF)/crozon_fec.$(mode).sdc)
+handoff: $(HANDOFF_VIEWS) ir-check check-flat-timing
+	@mkdir -p $(HANDOFF)/reports
+	@for mode in func shift; do \
+	  cp build/checks/flat_timing_$${mode}_fast.txt $(HANDOFF)/reports/crozon_fec_hold_$$mode.txt; \
+	  for rail in VDD:0.7 VSS:0; do \
+	    python3 scripts/ir_map.py build/crozon_fec/ir/$${rail%:*}.$$mode.voltage.csv $${rail#*:} \
+	      $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' build/crozon_fec/final.def) \
+	      $(HANDOFF)/reports/crozon_fec_ir_$${rail%:*}_$$mode.png || exit 1; \
+	  done; \
+	done | tee $(HANDOFF)/reports/ir_maps.txt
+	@cp build/crozon_fec/ir_func.txt build/crozon_fec/ir_shift.txt $(HANDOFF)/reports/
+	@ls $(HANDOFF) $(HANDOFF)/reports
+$(HANDOFF)/crozon_fec.gds: build/crozon_fec/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/crozon_fec.lef $(HANDOFF)/crozon_fec.v &: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl
+	@mkdir -p $(@D)
+	VIEW=abstract $(ROUTER_RUN) -log $(HANDOFF)/abstract.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/abstract.log; false)
+$(HANDOFF)/crozon_fec_%.lib: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl constraints/crozon_fec.func.sdc
+	@mkdir -p $(@D)
+	VIEW=timing CORNER=$* $(ROUTER_RUN) -log $(HANDOFF)/timing_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/timing_$*.log; false)
+$(HANDOFF)/crozon_fec.%.sdc: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl constraints/crozon_fec.%.sdc
+	@mkdir -p $(@D)
+	VIEW=constraints MODE=$* $(ROUTER_RUN) -log $(HANDOFF)/constraints_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/constraints_$*.log; false)
+$(HANDOFF)/fec_port_%.spef: build/fec_port/views/fec_port_%.lib
+	cp build/fec_port/views/fec_port_$*.spef $@
 
 # The top places each partition from its routed views.
 build/crozon_fec/2_floorplan.odb: $(PARTITION_VIEWS)

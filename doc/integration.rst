@@ -8,28 +8,42 @@ pin list in ``doc/interface.rst``.
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/views/``:
+``make handoff`` builds the hand-off views from a clean checkout into
+``build/handoff/``, together with the IR maps and hold reports:
 
-================================== ==================================================
-View                               Use
-================================== ==================================================
-``crozon_fec.gds``                 layout, with the partitions and memories merged
-``crozon_fec.lef``                 abstract for placement and routing
-``crozon_fec_slow.lib``            timing at SS, 0.63 V, 100 C
-``crozon_fec_typical.lib``         timing at TT
-``crozon_fec_fast.lib``            timing at FF, for hold
-``crozon_fec.v``                   netlist (the top; the partitions as modules)
-``crozon_fec_CORNER.spef``         parasitics, one file a corner
-``crozon_fec.func.sdc``,           the macro's own constraints in both modes
-``crozon_fec.shift.sdc``
-================================== ==================================================
+===================================== ==================================================
+View                                  Use
+===================================== ==================================================
+``crozon_fec.gds``                    layout, with the partitions and memories merged
+``crozon_fec.lef``                    abstract for placement and routing
+``crozon_fec_slow.lib``               timing at SS, function mode
+``crozon_fec_typical.lib``            timing at TT, function mode
+``crozon_fec_fast.lib``               timing at FF, function mode, for hold
+``crozon_fec.v``                      netlist: the partition's module, then the top
+``crozon_fec_CORNER.spef``            the top's parasitics, one file a corner
+``fec_port_CORNER.spef``              the partition's parasitics, for each of its four
+                                      copies in a flat analysis
+``crozon_fec.MODE.sdc``               the macro's own constraints in function and shift
+                                      mode, with every derived value written out
+``reports/crozon_fec_hold_MODE.txt``  flat timing of the whole macro at FF in each
+                                      mode, with the worst hold paths in full
+``reports/crozon_fec_ir_*.png``       static IR drop maps of each rail at 1.25 times
+                                      the power of each mode, with ``ir_maps.txt``
+                                      giving each map's scale and worst point
+===================================== ==================================================
 
 The timing views are written one corner a session, from constraints without a
-driving cell on the clock port, so that clock-to-output at the fast corner is
-the fast corner's own. The memory views are the kit's abstracts with a
+driving cell on the input ports, so that clock-to-output at the fast corner is
+the fast corner's own. The partitions inside them are timed from their own
+views of the same corner. The memory views are the kit's abstracts with a
 typical-only timing model, so every figure that rests on them is an
 estimate, and a real memory must be checked again when it is merged.
+
+The abstract blocks every layer, M1 to M9, over the whole outline. Its signal
+pins are on M5, and its supply pins are the M9 straps, which run the full
+height of the macro. In an IR map each pixel shows the worst drop in a 2 um
+square, and each partition is drawn as one point, since the top sees it as
+one instance (its own drop is analysed with the partition).
 
 Placement and pins
 ------------------
