@@ -45,9 +45,19 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells $hard_blocks
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # counter SRAMs
+# Their supply pins run east-west on M4. With only the core's M5 straps, one
+# pair in 5.4 um, the western memory's VSS read 13.3 mV, the top's worst
+# drop (R19), against 7 mV at the cells beside it. Over the memories the M5
+# straps come every $sram_m5_pitch um, as in the partition, which took that
+# memory to 9.5 mV in a trial. The memories are mirrored, so their signal
+# pins are on the east edge, and the offset keeps the last pair with a V4
+# via 0.3 um from them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
   -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
+add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

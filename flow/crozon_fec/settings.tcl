@@ -92,6 +92,8 @@ set hold_margin 20
 # east, with a channel to reach the pins of the western one.
 set sram_orientation MY
 set sram_channel 8.0
+set sram_m5_pitch 1.08
+set sram_m5_offset 0.9
 
 # pins, as {edge from to} in um along the edge
 # Each port's PCS and codec pins lie on the north edge right above its
