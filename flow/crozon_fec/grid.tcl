@@ -49,7 +49,7 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 # pair in 5.4 um, the western memory's VSS read 13.3 mV, the top's worst
 # drop (R19), against 7 mV at the cells beside it. Over the memories the M5
 # straps come every $sram_m5_pitch um, as in the partition, which took that
-# memory to 9.5 mV in a trial. The memories are mirrored, so their signal
+# memory to 11.7 mV in a trial. The memories are mirrored, so their signal
 # pins are on the east edge, and the offset keeps the last pair with a V4
 # via 0.3 um from them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
