@@ -317,7 +317,11 @@ PMA, scan, clock and reset pins are on the south edge, with ``clk`` in the
 middle. The top routes signals to M7. M7 also carries straps down to the
 partitions' M6, and M8 and M9 form the supply mesh fed from bumps on a 50 um
 pitch for each rail. For IR analysis each bump feeds the M9 straps at points
-spread under a 16 um pad, not at one point.
+spread under a 16 um pad, not at one point. The counter memories get M5
+straps every 1.08 um, as the partition's register files do. With only the
+core's straps over it, the western memory, which stands in the south-west
+corner about 30 um from the nearest VSS bump, read 13.3 mV, the top's worst
+drop at 1.90% of its 2.0% share.
 
 Scan
 ----
