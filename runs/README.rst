@@ -33,6 +33,8 @@ R20   ``77c3ecd``  fec_port    release, sign-off      +42.2    0        +13.5   
 R20   ``77c3ecd``  crozon_fec  release, sign-off      +62.5    0        +16.8     0        0     -             32,551   ``top_grid.rst``
 R21   -            crozon_fec  routed, IR only        +42.6    0        +18.4     0        -     -             33,945   ``top_grid.rst``
 R22   ``b30df79``  crozon_fec  routed, sign-off       +48.7    0        +16.6     0        0     4,540 cells   33,945   ``top_grid.rst``
+R23   ``223a0f5``  fec_port    release, sign-off      +42.2    0        +13.5     0        0     6,449 cells   42,277   ``top_grid.rst``
+R23   ``223a0f5``  crozon_fec  release, sign-off      +48.7    0        +16.6     0        0     4,540 cells   33,945   ``top_grid.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -48,7 +50,8 @@ R8, R9 and R11 ran working copies on the way to ``cd6d4f1``, whose record
 says what each lacked. R13's slack is the flow's, because only an excerpt
 of its sign-off report was kept; R15 was a working copy of both
 levels with only the north M6 pair, and its figures are the flat timing
-check's. R20 was ``make signoff`` in a fresh clone, one row a level. R21
+check's. R20 and R23 were ``make signoff`` in a fresh clone, one row a
+level. R21
 was a working copy with its slack from the flow's reports.
 
 ``crozon_fec_routed.png`` is R22's routed top and ``fec_port_routed.png``

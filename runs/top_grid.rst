@@ -2,7 +2,8 @@ Release run and the top's memory grid
 =====================================
 
 R20 rebuilt both levels from a fresh clone, R21 tried a denser supply grid
-over the top's counter memories, and R22 signed off the top with it. The RTL
+over the top's counter memories, R22 signed off the top with it, and R23
+rebuilt both levels again from a fresh clone of that state. The RTL
 is that of ``450a6ee`` throughout, and the partition is R18's.
 
 Release run
@@ -73,3 +74,14 @@ and +14.9 ps), the static IR check at 1.25 times power (1.39% at the
 workload, 0.38% in shift), the SLVT share (1.7%), the scan shift through
 all 87 chains and the crossbar latency run. The partition was not run
 again, because none of its inputs changed since R18 and R20 repeated it.
+
+Second release run
+------------------
+
+R23 ran ``make THREADS=8 signoff handoff`` in a fresh clone of ``223a0f5``,
+with R22's figures already in ``signoff.csv``. It took 1 h 28 min and gave
+``SIGNOFF PASS`` at both levels, with the record check passing at both
+(15 and 16 figures equal to the recorded ones). Both final DEFs were byte
+for byte those of R18 and R22. Every own check passed with the figures
+above, and ``make handoff`` built the macro's views, IR maps and hold
+reports. Excerpts are in ``signoff_excerpts/R23_*.txt``.
