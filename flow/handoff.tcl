@@ -26,7 +26,7 @@ switch $view {
     write_timing_model -library_name ${top}_$corners $out_dir/${top}_$corners.lib
   }
   constraints {
-    # written out, so that they need none of our helper procedures
+    # written out, so that they need none of the procedures our SDC sources
     set mode $::env(MODE)
     read_sdc constraints/$top.$mode.sdc
     write_sdc $out_dir/$top.$mode.sdc
