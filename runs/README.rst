@@ -56,3 +56,8 @@ was a working copy with its slack from the flow's reports.
 
 ``crozon_fec_routed.png`` is R22's routed top and ``fec_port_routed.png``
 R18's routed partition, both drawn by ``make pictures``.
+``crozon_fec_ir_VSS_workload.png`` is the top's VSS drop in R23's own IR
+check at 1.25 times the workload estimate, drawn by ``scripts/ir_map.py``
+in ``make handoff``: dark blue is no drop and red the worst, 9.74 mV at a
+memory clock buffer. Each partition is one point there, since the top sees
+it as one instance.
