@@ -1,7 +1,6 @@
 {
   "top": "fec_port",
   "files": [
-    "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/sram_128x64_1r1w.sv",
     "rtl/common/sync_cell.sv",
