@@ -210,5 +210,20 @@ check-floorplan-fails:
 	else \
 	  grep FAIL build/flowdev/bad_floorplan.txt; echo "floorplan check failed as it should"; \
 	fi
+	@for case in 46.5:FAIL 48.0:PASS 49.5:FAIL; do \
+	  target=$${case%%:*}; verdict=$${case#*:}; \
+	  python3 tests/cases/utilization_case.py --utilization $$target --out build/flowdev/utilization_$$target.def || exit 1; \
+	  LEVEL=fec_port LAYOUT=build/flowdev/utilization_$$target.def $(ROUTER_RUN) -log build/flowdev/utilization_$$target.log \
+	    scripts/check_floorplan.tcl > build/flowdev/utilization_$$target.txt; \
+	  grep "^$$verdict utilization:" build/flowdev/utilization_$$target.txt \
+	    || { echo "floorplan check did not say $$verdict on a routed layout at $$target% utilization"; exit 1; }; \
+	done
+	@echo "floorplan check held routed utilization from both sides as it should"
+	@python3 tests/cases/utilization_case.py --utilization 48.0 --m6-band-wire --out build/flowdev/band_wire.def
+	@LEVEL=fec_port LAYOUT=build/flowdev/band_wire.def $(ROUTER_RUN) -log build/flowdev/band_wire.log \
+	  scripts/check_floorplan.tcl > build/flowdev/band_wire.txt; \
+	grep "^FAIL M6 band signals: 1 signal nets" build/flowdev/band_wire.txt \
+	  || { echo "floorplan check passed a signal on M6 in the partition's band"; exit 1; }
+	@echo "floorplan check failed on a routed signal in the M6 band as it should"
 
 include checks.mk

@@ -21,7 +21,16 @@ early-checks: build/fec_port/8_scan_stitch.odb build/crozon_fec/synth.v
 	$(SIGNOFF) run signoff/fec_port.toml --early build/fec_port/8_scan_stitch.def --out build/ci/fec_port_early
 	$(SIGNOFF) run signoff/crozon_fec.toml --early build/crozon_fec/synth.v --out build/ci/crozon_fec_early
 
-checks: check-xprop check-xbar check-slvt check-scan
+checks: check-xprop check-xbar check-slvt check-scan check-floorplan-routed
+
+# the floorplan check on each level's routed layout, which holds the
+# partition's routed utilization from both sides
+.PHONY: check-floorplan-routed
+check-floorplan-routed: build/fec_port/floorplan_routed.txt build/crozon_fec/floorplan_routed.txt
+build/%/floorplan_routed.txt: build/%/14_finish.odb scripts/check_floorplan.tcl
+	@LEVEL=$* LAYOUT=$< $(ROUTER_RUN) -log build/$*/floorplan_routed.log scripts/check_floorplan.tcl > $@.part \
+	  || { grep FAIL $@.part; false; }
+	@grep utilization $@.part; mv $@.part $@; tail -1 $@
 
 check-xprop:
 	SIM_RUN="$(SIM_RUN)" scripts/xprop_check.sh
@@ -135,4 +144,5 @@ check-flat-timing-fails: $(FLAT_INPUTS)
 # Every level from the RTL to GDS, the sign-off command on each, and the
 # project's own checks on the results
 .PHONY: signoff
-signoff: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar check-flat-timing
+signoff: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar check-flat-timing \
+  check-floorplan-routed

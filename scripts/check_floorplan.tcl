@@ -41,20 +41,33 @@ proc um {value} {
 }
 
 # utilization
-# Cells, taps and macros over the core, as the routed figure counts them;
-# a placed layout must stay at or under the routed target. The top is
-# mostly partitions, so there the figure is its own cells and taps over the
-# core area that no macro covers.
+# Cells, taps and macros over the core, as the routed figure counts them.
+# The top is mostly partitions, so there the figure is its own cells and
+# taps over the core area that no macro covers, under a ceiling. A level
+# that sets a utilization target holds a routed layout (one with signal
+# wires) within its tolerance on both sides; a placed layout, before the
+# tree and repair, only stays under the ceiling.
 set used 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # filler cells only fill the gaps that the others leave
+  if {[$master getName] in $fill_cells || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set used [expr {$used + $area}]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
 }
 set core_area [expr {[$core dx] * double([$core dy])}]
@@ -65,8 +78,15 @@ if {$level eq "crozon_fec"} {
   set utilization [expr {100.0 * $used / $core_area}]
   set scope "of the core"
 }
-result [expr {$utilization <= $utilization_limit}] utilization \
-  [format "%.1f%% %s, limit %.0f%%" $utilization $scope $utilization_limit]
+if {$routed && [info exists utilization_target]} {
+  set low [expr {$utilization_target - $utilization_tolerance}]
+  set high [expr {$utilization_target + $utilization_tolerance}]
+  result [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    [format "%.1f%% %s routed, held at %.1f%% to %.1f%%" $utilization $scope $low $high]
+} else {
+  result [expr {$utilization <= $utilization_limit}] utilization \
+    [format "%.1f%% %s %s, limit %.1f%%" $utilization $scope [expr {$routed ? "routed" : "placed"}] $utilization_limit]
+}
 
 # outline
 result [expr {abs([um [$die dx]] - $die_width) < 0.01 && abs([um [$die dy]] - $die_height) < 0.01}] outline \
@@ -177,7 +197,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
     if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_layer} {
       lappend wired_above [$net getName]
       break
@@ -217,6 +240,9 @@ if {$level eq "fec_port"} {
   set tracks [expr {$track_grid eq "NULL" ? {} : [$track_grid getGridY]}]
   set straps {}
   foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
         if {[$wire getTechLayer] eq $m6} {
@@ -263,7 +289,30 @@ if {$level eq "fec_port"} {
   set share [expr {[llength $tracks] ? double($free) / [llength $tracks] : 0.0}]
   result [expr {abs($share - 1.0 / 3) <= 0.01}] "M6 band share" \
     [format "%d of %d M6 tracks free in the band of %.2f um (%.1f%%, set a third)" $free [llength $tracks] $m6_band_height [expr {100 * $share}]]
-  result [expr {$open == 0}] "M6 band blockage" "$open free tracks without a signal blockage"
+  # The band's blockages steer the router and are taken away at the finish,
+  # so a routed layout must instead have no signal wire on M6 in the band.
+  if {$routed} {
+    set intruders {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+      }
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      set shape [odb::dbShape]
+      while {[$shapes next $shape]} {
+        if {![$shape isVia] && [$shape getTechLayer] eq $m6 && [$shape yMin] < $band_top} {
+          lappend intruders [$net getName]
+          break
+        }
+      }
+    }
+    result [expr {[llength $intruders] == 0}] "M6 band signals" \
+      "[llength $intruders] signal nets on M6 in the band[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
+  } else {
+    result [expr {$open == 0}] "M6 band blockage" "$open free tracks without a signal blockage"
+  }
   result [expr {[llength $straps] > 0}] "M6 band straps" "[llength $straps] M6 supply straps"
 }
 

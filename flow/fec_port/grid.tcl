@@ -26,9 +26,25 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
 # north edge.
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $strap_pitch -offset $m6_north_offset -number_of_straps 1 -extend_to_boundary
-# The rows' east ends beside the receive memories, 1.5 um from the last
+# The rows' east ends beside the receive memories, up to 3 um from the last
 # regular M5 pair on 18 nm rails, read the worst drop of the own check,
-# where the memories' clock buffers stand, so one more pair runs there.
+# where the memories' clock buffers stand, so one more pair runs there. The
+# rows end a halo west of the receive memories, and the offset counts from
+# the core's west edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rx_west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters && ![string match $tx_sram_pattern [$inst getName]]} {
+    lappend rx_west [[$inst getBBox] xMin]
+  }
+}
+if {![llength $rx_west]} {
+  error "no receive register file placed"
+}
+set m5_east_offset [expr {(double([tcl::mathfunc::min {*}$rx_west]) - [[$block getCoreArea] xMin]) / $dbu \
+  - $macro_row_halo - $m5_east_inset}]
+puts [format "extra M5 pair at %.3f um from the core's west edge" $m5_east_offset]
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $strap_pitch -offset $m5_east_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}

@@ -4,14 +4,14 @@ set sram_masters {fakeregfile_128x64}
 set hard_blocks {}
 
 # outline
-# The partition is sized for 48% routed utilization from its first
-# placement: 6,200 um2 of cells plus 15% for the tree, hold and repair,
-# 2,250 um2 of register files and about 1% of taps make about 9,470 um2, so
-# the core needs 19,730 um2. A 1:2 die with a 1.08 um core margin then has
-# to be 100.98 x 201.96 um. Sides are whole sites (0.054 um) and rows
-# (0.27 um), with a margin of four rows and twenty sites.
-set die_width 100.98
-set die_height 201.96
+# The outline comes from the routed cell area, not from a growth guess. The
+# routed layout R18 held 8,770 um2 of cells, taps and register files. At 48%
+# routed utilization that needs a core of 18,270 um2, and a 1:2 core of whole
+# sites (0.054 um) and rows (0.27 um) is 95.04 x 192.24 um (1,760 sites by
+# 712 rows, 48.0%). With the 1.08 um core margin (four rows, twenty sites)
+# the die is 97.2 x 194.4 um, exactly 1:2.
+set die_width 97.2
+set die_height 194.4
 set core_margin 1.08
 
 # routing
@@ -25,8 +25,10 @@ set strap_pitch 5.4
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_offset 0.3
-# one more pair at the rows' east ends, beside the receive memories
-set m5_east_offset 87.9
+# one more pair at the rows' east ends, beside the receive memories: its
+# west strap starts this far west of the rows' end, which the grid finds
+# from the receive memories' placement
+set m5_east_inset 0.55
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_offset 0.513
@@ -43,8 +45,8 @@ set sram_grid_halo 1.0
 # partition, where the partition routes no M6 signal. Each strap pair with
 # its spacing to the next wire takes 12 of the 84.4 M6 tracks (0.064 um
 # pitch) in a 5.4 um pitch, so 72.4 / 84.4 = 85.8% of the band's tracks stay
-# free. A third of the partition's 2,750 M6 tracks (176.04 / 0.064) is 917,
-# so the band is 917 x 0.064 / 0.858 = 68.4 um high.
+# free. A third of the partition's 3,037 M6 tracks (194.4 / 0.064) is 1,012,
+# so the band is 1,012 x 0.064 / 0.858 = 75.5 um high.
 set m6_track_pitch 0.064
 set m6_free_share [expr {1.0 - 12 * $m6_track_pitch / $strap_pitch}]
 set m6_band_height [expr {$die_height / 3.0 / $m6_free_share}]
@@ -90,7 +92,11 @@ set scan_chain_first_port 0
 set scan_phase_order {clk}
 
 # checks
-set utilization_limit 48
+# Routed utilization is held at 48% from both sides; a placed layout, which
+# has no tree, hold buffers or repair yet, only stays under the ceiling.
+set utilization_target 48.0
+set utilization_tolerance 1.0
+set utilization_limit [expr {$utilization_target + $utilization_tolerance}]
 set supply_pin_layer M6
 
 # timing repair (ps)
