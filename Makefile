@@ -128,7 +128,8 @@ build/fec_port/views/fec_port_%.lib: build/fec_port/14_finish.odb flow/views.tcl
 # IR maps and hold reports in both modes
 HANDOFF := build/handoff
 HANDOFF_VIEWS := $(HANDOFF)/crozon_fec.gds $(HANDOFF)/crozon_fec.lef $(HANDOFF)/crozon_fec.v \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/crozon_fec_$(corner).lib $(HANDOFF)/fec_port_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/crozon_fec_$(corner).lib $(HANDOFF)/crozon_fec_shift_$(corner).lib \
+    $(HANDOFF)/fec_port_$(corner).spef) \
   $(foreach mode,func shift,$(HANDOFF)/crozon_fec.$(mode).sdc)
 handoff: $(HANDOFF_VIEWS) ir-check check-flat-timing
 	@mkdir -p $(HANDOFF)/reports
@@ -151,6 +152,9 @@ $(HANDOFF)/crozon_fec.lef $(HANDOFF)/crozon_fec.v &: build/crozon_fec/14_finish.
 $(HANDOFF)/crozon_fec_%.lib: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl constraints/crozon_fec.func.sdc
 	@mkdir -p $(@D)
 	VIEW=timing CORNER=$* $(ROUTER_RUN) -log $(HANDOFF)/timing_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/timing_$*.log; false)
+$(HANDOFF)/crozon_fec_shift_%.lib: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl constraints/crozon_fec.shift.sdc
+	@mkdir -p $(@D)
+	VIEW=timing MODE=shift CORNER=$* $(ROUTER_RUN) -log $(HANDOFF)/timing_shift_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/timing_shift_$*.log; false)
 $(HANDOFF)/crozon_fec.%.sdc: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl constraints/crozon_fec.%.sdc
 	@mkdir -p $(@D)
 	VIEW=constraints MODE=$* $(ROUTER_RUN) -log $(HANDOFF)/constraints_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/constraints_$*.log; false)

@@ -1,5 +1,6 @@
 # Hand-off views of the routed macro, one kind a session: VIEW=abstract (LEF
-# and netlist), VIEW=constraints with MODE, or VIEW=timing with CORNER
+# and netlist), VIEW=constraints with MODE, or VIEW=timing with CORNER and
+# MODE (func by default; shift writes the shift-mode model)
 set ::env(LEVEL) crozon_fec
 source flow/settings.tcl
 set out_dir build/handoff
@@ -16,14 +17,30 @@ set ::clock_tree_built 1
 switch $view {
   timing {
     # The view's SDC has no driving cell, which would be counted into every
-    # arc. The partitions are timed from their own views of this corner.
+    # arc. The partitions are timed from their own views of this corner,
+    # which hold their function and shift arcs. The function-mode session
+    # writes the top's SPEF of the corner; the shift-mode model is timed on
+    # the same extraction.
+    set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
     set ::macro_view 1
-    read_sdc constraints/$top.func.sdc
+    read_sdc constraints/$top.$mode.sdc
     source $platform/setRC.tcl
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/${top}_$corners.spef
-    read_spef $out_dir/${top}_$corners.spef
-    write_timing_model -library_name ${top}_$corners $out_dir/${top}_$corners.lib
+    if {$mode eq "func"} {
+      set spef $out_dir/${top}_$corners.spef
+      set name ${top}_$corners
+    } else {
+      set spef [file tempfile spef_path $out_dir/${top}_${mode}_$corners.spef]
+      close $spef
+      set spef $spef_path
+      set name ${top}_${mode}_$corners
+    }
+    write_spef $spef
+    read_spef $spef
+    if {$mode ne "func"} {
+      file delete $spef
+    }
+    write_timing_model -library_name $name $out_dir/$name.lib
   }
   constraints {
     # written out, so that they need none of the procedures our SDC sources
