@@ -108,6 +108,17 @@ ir-check-fails: build/crozon_fec/bumps.csv
 	  echo "IR check passed a top fed at one corner"; false; \
 	fi
 
+# The macro's function-mode power split into logic, clock tree and memories,
+# with the memories as the sign-off counts them and at the specification's
+# figures, from both levels' sign-off runs, and the shift power of the own IR
+# check. Run after make signoff.
+.PHONY: power-split
+power-split:
+	@mkdir -p build/checks
+	python3 scripts/power_split.py build/signoff/fec_port_full/power/instances.tsv \
+	  build/signoff/crozon_fec_full/power/instances.tsv build/fec_port/ir_shift.txt build/crozon_fec/ir_shift.txt \
+	  | tee build/checks/power_split.txt
+
 # flat timing of the macro, with the partition's routed netlist and SPEF in
 # every copy, each mode and corner in a session of its own
 .PHONY: check-flat-timing check-flat-timing-fails
