@@ -334,9 +334,25 @@ if {$level eq "crozon_fec"} {
   result [expr {[llength $partitions] == 4}] "partitions" "[llength $partitions] placed"
   set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
   set order {}
+  # A partition's port is found from its pcs_tx_ready pin, through the
+  # port buffer and any hold buffers after it.
+  proc port_of {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        return [[lindex [$net getBTerms] 0] getName]
+      }
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+    return ""
+  }
   foreach inst $partitions {
-    set net [[$inst findITerm pcs_tx_ready] getNet]
-    set port_name [expr {$net ne "NULL" && [llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : ""}]
+    set port_name [port_of [[$inst findITerm pcs_tx_ready] getNet]]
     regexp {\[([0-9]+)\]} $port_name -> index
     lappend order [expr {[info exists index] ? $index : -1}]
     unset -nocomplain index
