@@ -33,7 +33,7 @@ help:
 	@echo "make LEVEL-gds                            fill, final DEF and netlist, and the merged GDS"
 	@echo "make views                                the routed partition's views, which the top reads"
 	@echo "make handoff                              the routed macro's views, IR maps and hold reports"
-	@echo "make LEVEL-signoff                        the whole sign-off run of the level"
+	@echo "make LEVEL-signoff                        the whole sign-off run of the level (SIGNOFF_FLAGS=--release for a release)"
 	@echo "make LEVEL-early                          early sign-off of the level's constraints on its placement"
 	@echo "make ci-flow                              the partition to global placement, checks and equivalence"
 	@echo "make check-floorplan-fails                the floorplan check on a faulty layout"
@@ -77,7 +77,7 @@ $(1)-route: build/$(1)/12_detail_route.odb
 $(1)-gds: build/$(1)/final.gds
 $(1)-signoff: build/$(1)/final.def build/$(1)/final.gds
 	@mkdir -p build/signoff
-	signoff run signoff/$(1).toml --out build/signoff/$(1)_full > build/signoff/$(1)_full.log 2>&1; \
+	signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS) --out build/signoff/$(1)_full > build/signoff/$(1)_full.log 2>&1; \
 	  status=$$$$?; tail -3 build/signoff/$(1)_full.log; exit $$$$status
 
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
