@@ -140,7 +140,7 @@ puts [format "%s %s estimate (%s, %s): %.2f mW, of which macros %.2f mW; analyse
   $level $case $mode $stage [expr {$total * 1e3}] [expr {$macro_total * 1e3}] $scale [expr {$scale * $total * 1e3}]]
 
 # sources
-# The top is fed at the bump points (a 1.6 um square on an M9 strap each),
+# The top is fed at the bump points (a square of the M9 straps' width each),
 # and a partition over its own M6 supply pins, as sign-off feeds each level.
 set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply

@@ -80,96 +80,110 @@ load_ff = 10
 # Bump feed points on the M9 straps under each pad, written by
 # scripts/power_sources.py from flow/crozon_fec/bumps.tcl.
 sources.VDD = [
-  ["M9", 20.46, 19.4], ["M9", 20.46, 9.4], ["M9", 10.46, 19.4], ["M9", 10.46, 9.4],
-  ["M9", 70.46, 19.4], ["M9", 70.46, 9.4], ["M9", 60.46, 19.4], ["M9", 60.46, 9.4],
-  ["M9", 120.46, 19.4], ["M9", 120.46, 9.4], ["M9", 110.46, 19.4], ["M9", 110.46, 9.4],
-  ["M9", 170.46, 19.4], ["M9", 170.46, 9.4], ["M9", 160.46, 19.4], ["M9", 160.46, 9.4],
-  ["M9", 220.46, 19.4], ["M9", 220.46, 9.4], ["M9", 210.46, 19.4], ["M9", 210.46, 9.4],
-  ["M9", 270.46, 19.4], ["M9", 270.46, 9.4], ["M9", 260.46, 19.4], ["M9", 260.46, 9.4],
-  ["M9", 320.46, 19.4], ["M9", 320.46, 9.4], ["M9", 310.46, 19.4], ["M9", 310.46, 9.4],
-  ["M9", 370.46, 19.4], ["M9", 370.46, 9.4], ["M9", 360.46, 19.4], ["M9", 360.46, 9.4],
-  ["M9", 420.46, 19.4], ["M9", 420.46, 9.4], ["M9", 410.46, 19.4], ["M9", 410.46, 9.4],
-  ["M9", 20.46, 69.4], ["M9", 20.46, 59.4], ["M9", 10.46, 69.4], ["M9", 10.46, 59.4],
-  ["M9", 70.46, 69.4], ["M9", 70.46, 59.4], ["M9", 60.46, 69.4], ["M9", 60.46, 59.4],
-  ["M9", 120.46, 69.4], ["M9", 120.46, 59.4], ["M9", 110.46, 69.4], ["M9", 110.46, 59.4],
-  ["M9", 170.46, 69.4], ["M9", 170.46, 59.4], ["M9", 160.46, 69.4], ["M9", 160.46, 59.4],
-  ["M9", 220.46, 69.4], ["M9", 220.46, 59.4], ["M9", 210.46, 69.4], ["M9", 210.46, 59.4],
-  ["M9", 270.46, 69.4], ["M9", 270.46, 59.4], ["M9", 260.46, 69.4], ["M9", 260.46, 59.4],
-  ["M9", 320.46, 69.4], ["M9", 320.46, 59.4], ["M9", 310.46, 69.4], ["M9", 310.46, 59.4],
-  ["M9", 370.46, 69.4], ["M9", 370.46, 59.4], ["M9", 360.46, 69.4], ["M9", 360.46, 59.4],
-  ["M9", 420.46, 69.4], ["M9", 420.46, 59.4], ["M9", 410.46, 69.4], ["M9", 410.46, 59.4],
-  ["M9", 20.46, 119.4], ["M9", 20.46, 109.4], ["M9", 10.46, 119.4], ["M9", 10.46, 109.4],
-  ["M9", 70.46, 119.4], ["M9", 70.46, 109.4], ["M9", 60.46, 119.4], ["M9", 60.46, 109.4],
-  ["M9", 120.46, 119.4], ["M9", 120.46, 109.4], ["M9", 110.46, 119.4], ["M9", 110.46, 109.4],
-  ["M9", 170.46, 119.4], ["M9", 170.46, 109.4], ["M9", 160.46, 119.4], ["M9", 160.46, 109.4],
-  ["M9", 220.46, 119.4], ["M9", 220.46, 109.4], ["M9", 210.46, 119.4], ["M9", 210.46, 109.4],
-  ["M9", 270.46, 119.4], ["M9", 270.46, 109.4], ["M9", 260.46, 119.4], ["M9", 260.46, 109.4],
-  ["M9", 320.46, 119.4], ["M9", 320.46, 109.4], ["M9", 310.46, 119.4], ["M9", 310.46, 109.4],
-  ["M9", 370.46, 119.4], ["M9", 370.46, 109.4], ["M9", 360.46, 119.4], ["M9", 360.46, 109.4],
-  ["M9", 420.46, 119.4], ["M9", 420.46, 109.4], ["M9", 410.46, 119.4], ["M9", 410.46, 109.4],
-  ["M9", 20.46, 169.4], ["M9", 20.46, 159.4], ["M9", 10.46, 169.4], ["M9", 10.46, 159.4],
-  ["M9", 70.46, 169.4], ["M9", 70.46, 159.4], ["M9", 60.46, 169.4], ["M9", 60.46, 159.4],
-  ["M9", 120.46, 169.4], ["M9", 120.46, 159.4], ["M9", 110.46, 169.4], ["M9", 110.46, 159.4],
-  ["M9", 170.46, 169.4], ["M9", 170.46, 159.4], ["M9", 160.46, 169.4], ["M9", 160.46, 159.4],
-  ["M9", 220.46, 169.4], ["M9", 220.46, 159.4], ["M9", 210.46, 169.4], ["M9", 210.46, 159.4],
-  ["M9", 270.46, 169.4], ["M9", 270.46, 159.4], ["M9", 260.46, 169.4], ["M9", 260.46, 159.4],
-  ["M9", 320.46, 169.4], ["M9", 320.46, 159.4], ["M9", 310.46, 169.4], ["M9", 310.46, 159.4],
-  ["M9", 370.46, 169.4], ["M9", 370.46, 159.4], ["M9", 360.46, 169.4], ["M9", 360.46, 159.4],
-  ["M9", 420.46, 169.4], ["M9", 420.46, 159.4], ["M9", 410.46, 169.4], ["M9", 410.46, 159.4],
-  ["M9", 20.46, 219.4], ["M9", 20.46, 209.4], ["M9", 10.46, 219.4], ["M9", 10.46, 209.4],
-  ["M9", 70.46, 219.4], ["M9", 70.46, 209.4], ["M9", 60.46, 219.4], ["M9", 60.46, 209.4],
-  ["M9", 120.46, 219.4], ["M9", 120.46, 209.4], ["M9", 110.46, 219.4], ["M9", 110.46, 209.4],
-  ["M9", 170.46, 219.4], ["M9", 170.46, 209.4], ["M9", 160.46, 219.4], ["M9", 160.46, 209.4],
-  ["M9", 220.46, 219.4], ["M9", 220.46, 209.4], ["M9", 210.46, 219.4], ["M9", 210.46, 209.4],
-  ["M9", 270.46, 219.4], ["M9", 270.46, 209.4], ["M9", 260.46, 219.4], ["M9", 260.46, 209.4],
-  ["M9", 320.46, 219.4], ["M9", 320.46, 209.4], ["M9", 310.46, 219.4], ["M9", 310.46, 209.4],
-  ["M9", 370.46, 219.4], ["M9", 370.46, 209.4], ["M9", 360.46, 219.4], ["M9", 360.46, 209.4],
-  ["M9", 420.46, 219.4], ["M9", 420.46, 209.4], ["M9", 410.46, 219.4], ["M9", 410.46, 209.4],
+  ["M9", 37.9, 13.62], ["M9", 37.9, 7.62], ["M9", 27.9, 13.62], ["M9", 27.9, 7.62],
+  ["M9", 87.9, 13.62], ["M9", 87.9, 7.62], ["M9", 77.9, 13.62], ["M9", 77.9, 7.62],
+  ["M9", 137.9, 13.62], ["M9", 137.9, 7.62], ["M9", 127.9, 13.62], ["M9", 127.9, 7.62],
+  ["M9", 187.9, 13.62], ["M9", 187.9, 7.62], ["M9", 177.9, 13.62], ["M9", 177.9, 7.62],
+  ["M9", 237.9, 13.62], ["M9", 237.9, 7.62], ["M9", 227.9, 13.62], ["M9", 227.9, 7.62],
+  ["M9", 287.9, 13.62], ["M9", 287.9, 7.62], ["M9", 277.9, 13.62], ["M9", 277.9, 7.62],
+  ["M9", 337.9, 13.62], ["M9", 337.9, 7.62], ["M9", 327.9, 13.62], ["M9", 327.9, 7.62],
+  ["M9", 387.9, 13.62], ["M9", 387.9, 7.62], ["M9", 377.9, 13.62], ["M9", 377.9, 7.62],
+  ["M9", 37.9, 67.62], ["M9", 37.9, 61.62], ["M9", 37.9, 55.62], ["M9", 27.9, 67.62],
+  ["M9", 27.9, 61.62], ["M9", 27.9, 55.62], ["M9", 87.9, 67.62], ["M9", 87.9, 61.62],
+  ["M9", 87.9, 55.62], ["M9", 77.9, 67.62], ["M9", 77.9, 61.62], ["M9", 77.9, 55.62],
+  ["M9", 137.9, 67.62], ["M9", 137.9, 61.62], ["M9", 137.9, 55.62], ["M9", 127.9, 67.62],
+  ["M9", 127.9, 61.62], ["M9", 127.9, 55.62], ["M9", 187.9, 67.62], ["M9", 187.9, 61.62],
+  ["M9", 187.9, 55.62], ["M9", 177.9, 67.62], ["M9", 177.9, 61.62], ["M9", 177.9, 55.62],
+  ["M9", 237.9, 67.62], ["M9", 237.9, 61.62], ["M9", 237.9, 55.62], ["M9", 227.9, 67.62],
+  ["M9", 227.9, 61.62], ["M9", 227.9, 55.62], ["M9", 287.9, 67.62], ["M9", 287.9, 61.62],
+  ["M9", 287.9, 55.62], ["M9", 277.9, 67.62], ["M9", 277.9, 61.62], ["M9", 277.9, 55.62],
+  ["M9", 337.9, 67.62], ["M9", 337.9, 61.62], ["M9", 337.9, 55.62], ["M9", 327.9, 67.62],
+  ["M9", 327.9, 61.62], ["M9", 327.9, 55.62], ["M9", 387.9, 67.62], ["M9", 387.9, 61.62],
+  ["M9", 387.9, 55.62], ["M9", 377.9, 67.62], ["M9", 377.9, 61.62], ["M9", 377.9, 55.62],
+  ["M9", 37.9, 115.62], ["M9", 37.9, 109.62], ["M9", 37.9, 103.62], ["M9", 27.9, 115.62],
+  ["M9", 27.9, 109.62], ["M9", 27.9, 103.62], ["M9", 87.9, 115.62], ["M9", 87.9, 109.62],
+  ["M9", 87.9, 103.62], ["M9", 77.9, 115.62], ["M9", 77.9, 109.62], ["M9", 77.9, 103.62],
+  ["M9", 137.9, 115.62], ["M9", 137.9, 109.62], ["M9", 137.9, 103.62], ["M9", 127.9, 115.62],
+  ["M9", 127.9, 109.62], ["M9", 127.9, 103.62], ["M9", 187.9, 115.62], ["M9", 187.9, 109.62],
+  ["M9", 187.9, 103.62], ["M9", 177.9, 115.62], ["M9", 177.9, 109.62], ["M9", 177.9, 103.62],
+  ["M9", 237.9, 115.62], ["M9", 237.9, 109.62], ["M9", 237.9, 103.62], ["M9", 227.9, 115.62],
+  ["M9", 227.9, 109.62], ["M9", 227.9, 103.62], ["M9", 287.9, 115.62], ["M9", 287.9, 109.62],
+  ["M9", 287.9, 103.62], ["M9", 277.9, 115.62], ["M9", 277.9, 109.62], ["M9", 277.9, 103.62],
+  ["M9", 337.9, 115.62], ["M9", 337.9, 109.62], ["M9", 337.9, 103.62], ["M9", 327.9, 115.62],
+  ["M9", 327.9, 109.62], ["M9", 327.9, 103.62], ["M9", 387.9, 115.62], ["M9", 387.9, 109.62],
+  ["M9", 387.9, 103.62], ["M9", 377.9, 115.62], ["M9", 377.9, 109.62], ["M9", 377.9, 103.62],
+  ["M9", 37.9, 163.62], ["M9", 37.9, 157.62], ["M9", 27.9, 163.62], ["M9", 27.9, 157.62],
+  ["M9", 87.9, 163.62], ["M9", 87.9, 157.62], ["M9", 77.9, 163.62], ["M9", 77.9, 157.62],
+  ["M9", 137.9, 163.62], ["M9", 137.9, 157.62], ["M9", 127.9, 163.62], ["M9", 127.9, 157.62],
+  ["M9", 187.9, 163.62], ["M9", 187.9, 157.62], ["M9", 177.9, 163.62], ["M9", 177.9, 157.62],
+  ["M9", 237.9, 163.62], ["M9", 237.9, 157.62], ["M9", 227.9, 163.62], ["M9", 227.9, 157.62],
+  ["M9", 287.9, 163.62], ["M9", 287.9, 157.62], ["M9", 277.9, 163.62], ["M9", 277.9, 157.62],
+  ["M9", 337.9, 163.62], ["M9", 337.9, 157.62], ["M9", 327.9, 163.62], ["M9", 327.9, 157.62],
+  ["M9", 387.9, 163.62], ["M9", 387.9, 157.62], ["M9", 377.9, 163.62], ["M9", 377.9, 157.62],
+  ["M9", 37.9, 217.62], ["M9", 37.9, 211.62], ["M9", 37.9, 205.62], ["M9", 27.9, 217.62],
+  ["M9", 27.9, 211.62], ["M9", 27.9, 205.62], ["M9", 87.9, 217.62], ["M9", 87.9, 211.62],
+  ["M9", 87.9, 205.62], ["M9", 77.9, 217.62], ["M9", 77.9, 211.62], ["M9", 77.9, 205.62],
+  ["M9", 137.9, 217.62], ["M9", 137.9, 211.62], ["M9", 137.9, 205.62], ["M9", 127.9, 217.62],
+  ["M9", 127.9, 211.62], ["M9", 127.9, 205.62], ["M9", 187.9, 217.62], ["M9", 187.9, 211.62],
+  ["M9", 187.9, 205.62], ["M9", 177.9, 217.62], ["M9", 177.9, 211.62], ["M9", 177.9, 205.62],
+  ["M9", 237.9, 217.62], ["M9", 237.9, 211.62], ["M9", 237.9, 205.62], ["M9", 227.9, 217.62],
+  ["M9", 227.9, 211.62], ["M9", 227.9, 205.62], ["M9", 287.9, 217.62], ["M9", 287.9, 211.62],
+  ["M9", 287.9, 205.62], ["M9", 277.9, 217.62], ["M9", 277.9, 211.62], ["M9", 277.9, 205.62],
+  ["M9", 337.9, 217.62], ["M9", 337.9, 211.62], ["M9", 337.9, 205.62], ["M9", 327.9, 217.62],
+  ["M9", 327.9, 211.62], ["M9", 327.9, 205.62], ["M9", 387.9, 217.62], ["M9", 387.9, 211.62],
+  ["M9", 387.9, 205.62], ["M9", 377.9, 217.62], ["M9", 377.9, 211.62], ["M9", 377.9, 205.62],
 ]
 sources.VSS = [
-  ["M9", 45.46, 44.4], ["M9", 45.46, 34.4], ["M9", 35.46, 44.4], ["M9", 35.46, 34.4],
-  ["M9", 95.46, 44.4], ["M9", 95.46, 34.4], ["M9", 85.46, 44.4], ["M9", 85.46, 34.4],
-  ["M9", 145.46, 44.4], ["M9", 145.46, 34.4], ["M9", 135.46, 44.4], ["M9", 135.46, 34.4],
-  ["M9", 195.46, 44.4], ["M9", 195.46, 34.4], ["M9", 185.46, 44.4], ["M9", 185.46, 34.4],
-  ["M9", 245.46, 44.4], ["M9", 245.46, 34.4], ["M9", 235.46, 44.4], ["M9", 235.46, 34.4],
-  ["M9", 295.46, 44.4], ["M9", 295.46, 34.4], ["M9", 285.46, 44.4], ["M9", 285.46, 34.4],
-  ["M9", 345.46, 44.4], ["M9", 345.46, 34.4], ["M9", 335.46, 44.4], ["M9", 335.46, 34.4],
-  ["M9", 395.46, 44.4], ["M9", 395.46, 34.4], ["M9", 385.46, 44.4], ["M9", 385.46, 34.4],
-  ["M9", 445.46, 44.4], ["M9", 445.46, 34.4], ["M9", 435.46, 44.4], ["M9", 435.46, 34.4],
-  ["M9", 45.46, 94.4], ["M9", 45.46, 84.4], ["M9", 35.46, 94.4], ["M9", 35.46, 84.4],
-  ["M9", 95.46, 94.4], ["M9", 95.46, 84.4], ["M9", 85.46, 94.4], ["M9", 85.46, 84.4],
-  ["M9", 145.46, 94.4], ["M9", 145.46, 84.4], ["M9", 135.46, 94.4], ["M9", 135.46, 84.4],
-  ["M9", 195.46, 94.4], ["M9", 195.46, 84.4], ["M9", 185.46, 94.4], ["M9", 185.46, 84.4],
-  ["M9", 245.46, 94.4], ["M9", 245.46, 84.4], ["M9", 235.46, 94.4], ["M9", 235.46, 84.4],
-  ["M9", 295.46, 94.4], ["M9", 295.46, 84.4], ["M9", 285.46, 94.4], ["M9", 285.46, 84.4],
-  ["M9", 345.46, 94.4], ["M9", 345.46, 84.4], ["M9", 335.46, 94.4], ["M9", 335.46, 84.4],
-  ["M9", 395.46, 94.4], ["M9", 395.46, 84.4], ["M9", 385.46, 94.4], ["M9", 385.46, 84.4],
-  ["M9", 445.46, 94.4], ["M9", 445.46, 84.4], ["M9", 435.46, 94.4], ["M9", 435.46, 84.4],
-  ["M9", 45.46, 144.4], ["M9", 45.46, 134.4], ["M9", 35.46, 144.4], ["M9", 35.46, 134.4],
-  ["M9", 95.46, 144.4], ["M9", 95.46, 134.4], ["M9", 85.46, 144.4], ["M9", 85.46, 134.4],
-  ["M9", 145.46, 144.4], ["M9", 145.46, 134.4], ["M9", 135.46, 144.4], ["M9", 135.46, 134.4],
-  ["M9", 195.46, 144.4], ["M9", 195.46, 134.4], ["M9", 185.46, 144.4], ["M9", 185.46, 134.4],
-  ["M9", 245.46, 144.4], ["M9", 245.46, 134.4], ["M9", 235.46, 144.4], ["M9", 235.46, 134.4],
-  ["M9", 295.46, 144.4], ["M9", 295.46, 134.4], ["M9", 285.46, 144.4], ["M9", 285.46, 134.4],
-  ["M9", 345.46, 144.4], ["M9", 345.46, 134.4], ["M9", 335.46, 144.4], ["M9", 335.46, 134.4],
-  ["M9", 395.46, 144.4], ["M9", 395.46, 134.4], ["M9", 385.46, 144.4], ["M9", 385.46, 134.4],
-  ["M9", 445.46, 144.4], ["M9", 445.46, 134.4], ["M9", 435.46, 144.4], ["M9", 435.46, 134.4],
-  ["M9", 45.46, 194.4], ["M9", 45.46, 184.4], ["M9", 35.46, 194.4], ["M9", 35.46, 184.4],
-  ["M9", 95.46, 194.4], ["M9", 95.46, 184.4], ["M9", 85.46, 194.4], ["M9", 85.46, 184.4],
-  ["M9", 145.46, 194.4], ["M9", 145.46, 184.4], ["M9", 135.46, 194.4], ["M9", 135.46, 184.4],
-  ["M9", 195.46, 194.4], ["M9", 195.46, 184.4], ["M9", 185.46, 194.4], ["M9", 185.46, 184.4],
-  ["M9", 245.46, 194.4], ["M9", 245.46, 184.4], ["M9", 235.46, 194.4], ["M9", 235.46, 184.4],
-  ["M9", 295.46, 194.4], ["M9", 295.46, 184.4], ["M9", 285.46, 194.4], ["M9", 285.46, 184.4],
-  ["M9", 345.46, 194.4], ["M9", 345.46, 184.4], ["M9", 335.46, 194.4], ["M9", 335.46, 184.4],
-  ["M9", 395.46, 194.4], ["M9", 395.46, 184.4], ["M9", 385.46, 194.4], ["M9", 385.46, 184.4],
-  ["M9", 445.46, 194.4], ["M9", 445.46, 184.4], ["M9", 435.46, 194.4], ["M9", 435.46, 184.4],
-  ["M9", 45.46, 244.4], ["M9", 45.46, 234.4], ["M9", 35.46, 244.4], ["M9", 35.46, 234.4],
-  ["M9", 95.46, 244.4], ["M9", 95.46, 234.4], ["M9", 85.46, 244.4], ["M9", 85.46, 234.4],
-  ["M9", 145.46, 244.4], ["M9", 145.46, 234.4], ["M9", 135.46, 244.4], ["M9", 135.46, 234.4],
-  ["M9", 195.46, 244.4], ["M9", 195.46, 234.4], ["M9", 185.46, 244.4], ["M9", 185.46, 234.4],
-  ["M9", 245.46, 244.4], ["M9", 245.46, 234.4], ["M9", 235.46, 244.4], ["M9", 235.46, 234.4],
-  ["M9", 295.46, 244.4], ["M9", 295.46, 234.4], ["M9", 285.46, 244.4], ["M9", 285.46, 234.4],
-  ["M9", 345.46, 244.4], ["M9", 345.46, 234.4], ["M9", 335.46, 244.4], ["M9", 335.46, 234.4],
-  ["M9", 395.46, 244.4], ["M9", 395.46, 234.4], ["M9", 385.46, 244.4], ["M9", 385.46, 234.4],
-  ["M9", 445.46, 244.4], ["M9", 445.46, 234.4], ["M9", 435.46, 244.4], ["M9", 435.46, 234.4],
+  ["M9", 62.9, 40.62], ["M9", 62.9, 34.62], ["M9", 62.9, 28.62], ["M9", 52.9, 40.62],
+  ["M9", 52.9, 34.62], ["M9", 52.9, 28.62], ["M9", 112.9, 40.62], ["M9", 112.9, 34.62],
+  ["M9", 112.9, 28.62], ["M9", 102.9, 40.62], ["M9", 102.9, 34.62], ["M9", 102.9, 28.62],
+  ["M9", 162.9, 40.62], ["M9", 162.9, 34.62], ["M9", 162.9, 28.62], ["M9", 152.9, 40.62],
+  ["M9", 152.9, 34.62], ["M9", 152.9, 28.62], ["M9", 212.9, 40.62], ["M9", 212.9, 34.62],
+  ["M9", 212.9, 28.62], ["M9", 202.9, 40.62], ["M9", 202.9, 34.62], ["M9", 202.9, 28.62],
+  ["M9", 262.9, 40.62], ["M9", 262.9, 34.62], ["M9", 262.9, 28.62], ["M9", 252.9, 40.62],
+  ["M9", 252.9, 34.62], ["M9", 252.9, 28.62], ["M9", 312.9, 40.62], ["M9", 312.9, 34.62],
+  ["M9", 312.9, 28.62], ["M9", 302.9, 40.62], ["M9", 302.9, 34.62], ["M9", 302.9, 28.62],
+  ["M9", 362.9, 40.62], ["M9", 362.9, 34.62], ["M9", 362.9, 28.62], ["M9", 352.9, 40.62],
+  ["M9", 352.9, 34.62], ["M9", 352.9, 28.62], ["M9", 412.9, 40.62], ["M9", 412.9, 34.62],
+  ["M9", 412.9, 28.62], ["M9", 402.9, 40.62], ["M9", 402.9, 34.62], ["M9", 402.9, 28.62],
+  ["M9", 62.9, 88.62], ["M9", 62.9, 82.62], ["M9", 52.9, 88.62], ["M9", 52.9, 82.62],
+  ["M9", 112.9, 88.62], ["M9", 112.9, 82.62], ["M9", 102.9, 88.62], ["M9", 102.9, 82.62],
+  ["M9", 162.9, 88.62], ["M9", 162.9, 82.62], ["M9", 152.9, 88.62], ["M9", 152.9, 82.62],
+  ["M9", 212.9, 88.62], ["M9", 212.9, 82.62], ["M9", 202.9, 88.62], ["M9", 202.9, 82.62],
+  ["M9", 262.9, 88.62], ["M9", 262.9, 82.62], ["M9", 252.9, 88.62], ["M9", 252.9, 82.62],
+  ["M9", 312.9, 88.62], ["M9", 312.9, 82.62], ["M9", 302.9, 88.62], ["M9", 302.9, 82.62],
+  ["M9", 362.9, 88.62], ["M9", 362.9, 82.62], ["M9", 352.9, 88.62], ["M9", 352.9, 82.62],
+  ["M9", 412.9, 88.62], ["M9", 412.9, 82.62], ["M9", 402.9, 88.62], ["M9", 402.9, 82.62],
+  ["M9", 62.9, 142.62], ["M9", 62.9, 136.62], ["M9", 62.9, 130.62], ["M9", 52.9, 142.62],
+  ["M9", 52.9, 136.62], ["M9", 52.9, 130.62], ["M9", 112.9, 142.62], ["M9", 112.9, 136.62],
+  ["M9", 112.9, 130.62], ["M9", 102.9, 142.62], ["M9", 102.9, 136.62], ["M9", 102.9, 130.62],
+  ["M9", 162.9, 142.62], ["M9", 162.9, 136.62], ["M9", 162.9, 130.62], ["M9", 152.9, 142.62],
+  ["M9", 152.9, 136.62], ["M9", 152.9, 130.62], ["M9", 212.9, 142.62], ["M9", 212.9, 136.62],
+  ["M9", 212.9, 130.62], ["M9", 202.9, 142.62], ["M9", 202.9, 136.62], ["M9", 202.9, 130.62],
+  ["M9", 262.9, 142.62], ["M9", 262.9, 136.62], ["M9", 262.9, 130.62], ["M9", 252.9, 142.62],
+  ["M9", 252.9, 136.62], ["M9", 252.9, 130.62], ["M9", 312.9, 142.62], ["M9", 312.9, 136.62],
+  ["M9", 312.9, 130.62], ["M9", 302.9, 142.62], ["M9", 302.9, 136.62], ["M9", 302.9, 130.62],
+  ["M9", 362.9, 142.62], ["M9", 362.9, 136.62], ["M9", 362.9, 130.62], ["M9", 352.9, 142.62],
+  ["M9", 352.9, 136.62], ["M9", 352.9, 130.62], ["M9", 412.9, 142.62], ["M9", 412.9, 136.62],
+  ["M9", 412.9, 130.62], ["M9", 402.9, 142.62], ["M9", 402.9, 136.62], ["M9", 402.9, 130.62],
+  ["M9", 62.9, 190.62], ["M9", 62.9, 184.62], ["M9", 62.9, 178.62], ["M9", 52.9, 190.62],
+  ["M9", 52.9, 184.62], ["M9", 52.9, 178.62], ["M9", 112.9, 190.62], ["M9", 112.9, 184.62],
+  ["M9", 112.9, 178.62], ["M9", 102.9, 190.62], ["M9", 102.9, 184.62], ["M9", 102.9, 178.62],
+  ["M9", 162.9, 190.62], ["M9", 162.9, 184.62], ["M9", 162.9, 178.62], ["M9", 152.9, 190.62],
+  ["M9", 152.9, 184.62], ["M9", 152.9, 178.62], ["M9", 212.9, 190.62], ["M9", 212.9, 184.62],
+  ["M9", 212.9, 178.62], ["M9", 202.9, 190.62], ["M9", 202.9, 184.62], ["M9", 202.9, 178.62],
+  ["M9", 262.9, 190.62], ["M9", 262.9, 184.62], ["M9", 262.9, 178.62], ["M9", 252.9, 190.62],
+  ["M9", 252.9, 184.62], ["M9", 252.9, 178.62], ["M9", 312.9, 190.62], ["M9", 312.9, 184.62],
+  ["M9", 312.9, 178.62], ["M9", 302.9, 190.62], ["M9", 302.9, 184.62], ["M9", 302.9, 178.62],
+  ["M9", 362.9, 190.62], ["M9", 362.9, 184.62], ["M9", 362.9, 178.62], ["M9", 352.9, 190.62],
+  ["M9", 352.9, 184.62], ["M9", 352.9, 178.62], ["M9", 412.9, 190.62], ["M9", 412.9, 184.62],
+  ["M9", 412.9, 178.62], ["M9", 402.9, 190.62], ["M9", 402.9, 184.62], ["M9", 402.9, 178.62],
+  ["M9", 62.9, 238.62], ["M9", 62.9, 232.62], ["M9", 52.9, 238.62], ["M9", 52.9, 232.62],
+  ["M9", 112.9, 238.62], ["M9", 112.9, 232.62], ["M9", 102.9, 238.62], ["M9", 102.9, 232.62],
+  ["M9", 162.9, 238.62], ["M9", 162.9, 232.62], ["M9", 152.9, 238.62], ["M9", 152.9, 232.62],
+  ["M9", 212.9, 238.62], ["M9", 212.9, 232.62], ["M9", 202.9, 238.62], ["M9", 202.9, 232.62],
+  ["M9", 262.9, 238.62], ["M9", 262.9, 232.62], ["M9", 252.9, 238.62], ["M9", 252.9, 232.62],
+  ["M9", 312.9, 238.62], ["M9", 312.9, 232.62], ["M9", 302.9, 238.62], ["M9", 302.9, 232.62],
+  ["M9", 362.9, 238.62], ["M9", 362.9, 232.62], ["M9", 352.9, 238.62], ["M9", 352.9, 232.62],
+  ["M9", 412.9, 238.62], ["M9", 412.9, 232.62], ["M9", 402.9, 238.62], ["M9", 402.9, 232.62],
 ]

@@ -26,8 +26,8 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
 # there, and the supply pins must be the M9 straps under the bumps.
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $mesh_strap_spacing \
-  -pitch $mesh_strap_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
+  -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing \
   -pitch $mesh_strap_pitch -offset $m9_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

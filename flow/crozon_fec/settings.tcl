@@ -57,20 +57,31 @@ set m7_strap_offset 2.0
 
 # bumps and the M8/M9 mesh
 # Each rail has a bump every 50 um both ways, VSS half a pitch off VDD in x
-# and in y, and the array is centred on the die (9 x 5 bumps a rail). M8 and
-# M9 straps repeat every 10 um a rail with the rails 5 um apart, so that two
-# M9 straps of a pad's own rail run under each 16 um pad, 5 um either side of
-# its centre. The bump array and the straps share one origin.
+# and in y, and the array is centred on the die (8 x 5 bumps a rail on the
+# 440.8 um outline). M9 straps repeat every 10 um a rail with the rails 5 um
+# apart, so that two M9 straps of a pad's own rail run under each 16 um pad,
+# 5 um either side of its centre. The bump array and the straps share one
+# origin.
+# On this outline the nearest VSS bump stands about 48 um east of the western
+# counter memory (31 um on the old one), and with 1.6 um straps at 10 um
+# sign-off read 17.7 mV (2.53%) there (R26). The drop builds up eastward, and
+# M8 is the layer that runs east-west, so M8 straps are as wide as the layer
+# allows (2.0 um) and closer (every 6 um a rail instead of 10, with the 1.0 um that
+# wide M8 needs between them), and the M9 straps are 2.0 um wide too. A trial
+# read 11.4 mV (1.63%) there.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_columns [expr {int(($die_width - $bump_pitch / 2 - $bump_pad) / $bump_pitch) + 1}]
 set bump_rows [expr {int(($die_height - $bump_pitch / 2 - $bump_pad) / $bump_pitch) + 1}]
 set bump_x [expr {($die_width - ($bump_columns - 0.5) * $bump_pitch) / 2}]
 set bump_y [expr {($die_height - ($bump_rows - 0.5) * $bump_pitch) / 2}]
-set mesh_strap_width 1.6
+set mesh_strap_width 2.0
 set mesh_strap_pitch 10.0
 set mesh_strap_spacing [expr {$mesh_strap_pitch / 2 - $mesh_strap_width}]
-set m8_strap_offset [expr {fmod($bump_y - $core_margin, $mesh_strap_pitch)}]
+set m8_strap_width 2.0
+set m8_strap_pitch 6.0
+set m8_strap_spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}]
+set m8_strap_offset [expr {fmod($bump_y - $core_margin, $m8_strap_pitch)}]
 set m9_strap_offset [expr {fmod($bump_x - $core_margin, $mesh_strap_pitch)}]
 
 # placement
