@@ -259,25 +259,29 @@ Floorplan
 Partition
 ^^^^^^^^^
 
-The partition is one wide by two high, about 82 x 164 um at 48% routed
-utilization, and may grow to about 88 x 176 um once the first placement has
-measured the growth from synthesis. Transmit runs down the west half and
-receive up the east half. The four transmit memories stand in a column at the
-west core edge, mirrored so that their pins face inward, and the four receive
-memories in a column at the east edge in R0.
+The partition is one wide by two high at 48% routed utilization. Its outline
+comes from the routed cell area of its first signed-off layout (R18): 8,770
+um2 of cells, taps and register files at 48% need a core of 18,270 um2, and
+a 1:2 core of whole sites (0.054 um) and rows (0.27 um) is 95.04 x 192.24 um
+(1,760 sites by 712 rows). With a 1.08 um core margin the die is 97.2 x
+194.4 um. The floorplan check holds the routed utilization between 47% and
+49%. Transmit runs down the west half and receive up the east half. The
+four transmit memories stand in a column at the west core edge, mirrored so
+that their pins face inward, and the four receive memories in a column at
+the east edge in R0.
 
 PCS transmit pins are on the north edge's west half, PCS receive pins on its
 east half, and the codec pins between and beside them. Lane, register and
 status pins are on the south edge, and clock, reset and scan pins in the
 middle of it.
 
-The partition routes on M1 to M6. M6 runs east-west at a 64 nm pitch, so a
-164 um partition has about 2,560 M6 tracks. Along its south side a band
+The partition routes on M1 to M6. M6 runs east-west at a 64 nm pitch, so the
+194.4 um partition has 3,037 M6 tracks. Along its south side a band
 carries no partition M6 signal routing, so that the top can run the
 crossbar's lane buses over it. The partition's M6 supply straps (two 0.288 um
 straps every 5.4 um) continue through the band and take about 12 of every 84
-tracks. One third of all M6 tracks is about 850, which the band provides at
-850 / (84 - 12) x 5.4 = 64 um.
+tracks. One third of all M6 tracks is 1,012, which the band provides at
+1,012 x 0.064 / 0.858 = 75.5 um.
 
 Its grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are
 the M6 straps. A register file draws about 11 mA through 45 M4 supply
@@ -291,13 +295,14 @@ the core's north edge.
 Top
 ^^^
 
-The top is about 380 x 200 um. The four partitions sit in one row, all in
-R0, in port order from west to east, with 12 um channels between them and at
-most 12 um to the west, east and north die edges. Each port's PCS and codec
-pins lie on the north edge directly above its partition, with their port
-buffers in the north channel.
+The top follows from the partition: four partitions of 97.2 x 194.4 um in
+one row, all in R0, in port order from west to east, with 12 um channels
+between them and 8 um to the west and east die edges, over a 46.44 um logic
+strip and under a 5.4 um north margin, is 440.8 x 246.24 um. Each port's PCS
+and codec pins lie on the north edge directly above its partition, with
+their port buffers in the north margin.
 
-A logic strip about 30 um high runs along the south edge. It holds the first
+The logic strip runs along the south edge. It holds the first
 crossbar stage under each partition, the output stages next to their PMA
 pins, the loopback, and each partition's counter accumulators under it. Both
 counter memories, the flush engine and the configuration decoder sit at the
@@ -309,19 +314,24 @@ degrees, with their pins facing east toward the flush engine.
 At the middle cut, with all lanes remapped across it, 400 crossbar bits cross
 each way (800 in all). The register bus crosses as one broadcast request bus
 and one daisy-chained read return (about 80 wires), and the flush bus as
-about 80 more. Against this the partitions' M6 bands offer about 850 free
+about 80 more. Against this the partitions' M6 bands offer about 1,010 free
 tracks and the strip's M4 and M6 about 1,100, so the cut is planned at no
 more than 70% of them.
 
 PMA, scan, clock and reset pins are on the south edge, with ``clk`` in the
 middle. The top routes signals to M7. M7 also carries straps down to the
 partitions' M6, and M8 and M9 form the supply mesh fed from bumps on a 50 um
-pitch for each rail. For IR analysis each bump feeds the M9 straps at points
+pitch for each rail, centred on the die (8 by 5 bumps a rail on the
+440.8 um outline). On this outline the nearest VSS bump stands about 48 um
+east of the western counter memory, and with 1.6 um mesh straps every 10 um
+the top's sign-off drop read 2.53% there (R26). M8, which runs east-west,
+therefore has 2.0 um straps (the layer's widest) every 6 um a rail, and M9
+2.0 um straps every 10 um a rail. For IR analysis each bump feeds the M9 straps at points
 spread under a 16 um pad, not at one point. The counter memories get M5
 straps every 1.08 um, as the partition's register files do. With only the
 core's straps over it, the western memory, which stands in the south-west
-corner about 30 um from the nearest VSS bump, read 13.3 mV, the top's worst
-drop at 1.90% of its 2.0% share.
+corner, read 13.3 mV on the earlier 455.92 um outline, the top's worst drop
+at 1.90% of its 2.0% share (R19).
 
 Scan
 ----
@@ -363,6 +373,10 @@ RTL freeze
 
 The RTL is frozen at commit ``450a6ee``. Every routed layout and full
 sign-off run from R10 on was built from it, and the layout changes since
-then (power grid, port buffers, clock branches, the ECO stage) touch no RTL. A later RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit.
+then (power grid, port buffers, clock branches, the ECO stage, the outline)
+touch no RTL. The one change since is the removal of the unused clock gate
+wrapper (``rtl/common/clock_gate.sv``, instantiated nowhere) in ``c5b6d7f``,
+on a review finding; synthesis gives the same cell count, and the layouts
+from R24 on are built from that RTL. A later RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit.
 
