@@ -58,17 +58,17 @@ First review
      - At the middle cut 800 crossbar bits and about 270 bus wires meet about 700 free tracks, and counter memories in the middle of the strip block M1 to M4 there.
      - high
      - Counter memories, flush engine and configuration decoder at the west end, one broadcast register bus and one daisy-chained read return, no macro in the middle of the strip, and a partition M6 band leaving a third of the M6 tracks free.
-     - ``check_floorplan`` (band free tracks, memories at the west end); the routed top (R19, ``runs/second_route.rst``), since the crossbar's wires are the same for every mapping and all of them cross the middle cut: global route left 42 tracks of overflow on 42 gcell edges, none short of tracks, and detailed routing ended with no violation
+     - ``check_floorplan`` (band free tracks, memories at the west end); the routed top (R19, ``runs/second_route.rst``), since the crossbar's wires are the same for every mapping and all of them cross the middle cut: global route left 42 tracks of overflow on 42 gcell edges, none short of tracks, and detailed routing ended with no violation; on the specification's outline the routed top R29 (``runs/outline_closure.rst``) left 31 tracks of overflow on 31 edges at global route, none short of tracks, and routed clean
    * - DR-9
      - Cells and area leave out hold buffers and tree growth. At five buffers a memory input, eight memories need 3,200 to 5,760 cells.
      - medium
      - Memory hold met by early clocks and flops beside the pins, growth to placed cells measured at the first placement, outline sized from it.
-     - ``runs/first_placement.rst`` (outline sized from R4); routed cell counts in ``runs/README.rst`` (42,277 a partition in R18, 44.4% utilization; memory hold met at every corner in R18's sign-off)
+     - ``runs/first_placement.rst`` (outline sized from R4); routed cell counts in ``runs/README.rst`` (42,277 a partition in R18 at 44.4% utilization; on the outline derived from that routed area, 42,592 in R24 at 48.1%, held at 47% to 49% by the floorplan check; memory hold met at every corner in both runs' sign-off)
    * - DR-10
      - The top's 2.0% IR share fails with one feed point a bump.
      - medium
      - Feed points spread on the M9 straps under a 16 um pad; workload power estimate recorded at the first placement and held under about 185 mW.
-     - ``runs/ir_first.rst`` (top 185.5 mW placed, estimate; worst drop 1.30% at 1.25 times power); the routed top's sign-off read 1.90% at 392.8 mW (R19, ``runs/second_route.rst``) and, with M5 straps over the counter memories, 1.78% at 393.3 mW (R22, ``runs/top_grid.rst``), within the share, while the 185 mW budget is exceeded, mostly by the register files' power as the locked limits count it
+     - ``runs/ir_first.rst`` (top 185.5 mW placed, estimate; worst drop 1.30% at 1.25 times power); the routed top's sign-off read 1.90% at 392.8 mW (R19, ``runs/second_route.rst``) and, with M5 straps over the counter memories, 1.78% at 393.3 mW (R22, ``runs/top_grid.rst``); on the specification's smaller outline, with 8 bumps a rail across, 2.53% (R26) and, with a 2.0 um M8 and M9 mesh, 1.63% at 393.6 mW (R29, ``runs/outline_closure.rst``), within the share, while the 185 mW budget is exceeded, mostly by the register files' power as the locked limits count it
 
 Second review
 -------------

@@ -8,8 +8,11 @@ pin list in ``doc/interface.rst``.
 Views
 -----
 
-``make handoff`` builds the hand-off views from a clean checkout into
-``build/handoff/``, together with the IR maps and hold reports:
+``make signoff handoff`` builds the hand-off views from a clean checkout
+into ``build/handoff/``, together with the IR maps and hold reports (``make
+handoff`` alone once the layouts are built). The figures in this note come
+from the sign-off runs R24 (partition) and R29 (top) and the own checks on
+the same layouts; a release run of the same commit rebuilds them exactly.
 
 ===================================== ==================================================
 View                                  Use
@@ -19,6 +22,8 @@ View                                  Use
 ``crozon_fec_slow.lib``               timing at SS, function mode
 ``crozon_fec_typical.lib``            timing at TT, function mode
 ``crozon_fec_fast.lib``               timing at FF, function mode, for hold
+``crozon_fec_shift_CORNER.lib``       timing in shift mode at SS, TT and FF: the scan
+                                      ports against the five shift clocks
 ``crozon_fec.v``                      netlist: the partition's module, then the top
 ``crozon_fec_CORNER.spef``            the top's parasitics, one file a corner
 ``fec_port_CORNER.spef``              the partition's parasitics, for each of its four
@@ -32,12 +37,23 @@ View                                  Use
                                       giving each map's scale and worst point
 ===================================== ==================================================
 
-The timing views are written one corner a session, from constraints without a
-driving cell on the input ports, so that clock-to-output at the fast corner is
-the fast corner's own. The partitions inside them are timed from their own
-views of the same corner. The memory views are the kit's abstracts with a
-typical-only timing model, so every figure that rests on them is an
-estimate, and a real memory must be checked again when it is merged.
+The timing views are written one corner and one mode a session, from
+constraints without a driving cell on the input ports, so that
+clock-to-output at the fast corner is the fast corner's own. The partitions
+inside them are timed from their own views of the same corner, which keep
+both their function and their shift arcs. The memory views are the kit's
+abstracts with a typical-only timing model, so every figure that rests on
+them is an estimate, and a real memory must be checked again when it is
+merged.
+
+Each model leaves out what its mode holds constant or bounds by other
+means. The function models hold ``scan_mode`` and ``scan_en`` at 0, so they
+have no arcs to the shift clocks, and the shift models hold both at 1, so
+they have no arcs to ``clk``. ``rst_n`` is asynchronous at the pin: the
+models carry only the 500 ps bound on its wire to the first synchronizer
+stage, as a setup arc, and no hold arc. Capture mode, with ``scan_en`` at 0 and a shift
+clock pulsing, is not signed off and has no model. The models are
+interface models: paths inside the macro are closed and are not in them.
 
 The abstract blocks every layer, M1 to M9, over the whole outline. Its signal
 pins are on M5, and its supply pins are the M9 straps, which run the full
@@ -48,13 +64,27 @@ one instance (its own drop is analysed with the partition).
 Placement and pins
 ------------------
 
-The macro is placed in R0 or MX only, because its memories may not be
-turned. Its PCS and codec pins lie on the north edge, each port's group above
-its own partition, in port order from west to east. PMA lanes, scan, clock
-and reset are on the south edge with ``clk`` in the middle, and the
-configuration stream on the south edge near the west end, just east of the
-counter memories. Signal pins are on M5 on the north and south edges. The
-macro routes signals up to M7 and keeps M8 and M9 for supply.
+The macro is 440.8 x 246.24 um (108,543 um2; ``crozon_fec.lef``). It is
+placed in R0 or MX only, because its memories may not be turned. Its PCS
+and codec pins lie on the north edge, each port's group above its own
+partition, in port order from west to east. PMA lanes and the partitions'
+scan chains are on the south edge under their partitions; clock, reset,
+the shift clocks and the top's chains are in the middle of the south edge
+with ``clk`` at its centre, and the configuration stream on the south edge
+near the west end, just east of the counter memories. Signal pins are on M5
+(0.048 um pitch) on the north and south edges; none are on the west and east
+edges. The macro routes signals up to M7 and keeps M8 and M9 for supply.
+
+The supply pins are the M9 straps (VDD and VSS, 2.0 um wide, each rail every
+10 um), which run the full height of the macro; under them M8 straps (2.0
+um, each rail every 6 um) run its full width. The sign-off's and the own
+IR check's figures assume the chip's bumps on a 50 um pitch for each rail,
+VSS half a pitch off VDD in both directions, in an array centred on the
+macro: 8 columns by 5 rows a rail. Each bump feeds the two M9 straps of its
+rail that run under its 16 um pad, where M8 straps of the rail cross them
+(208 points a rail, listed in the top's sign-off configuration under
+``[power]``). A chip that feeds the macro more sparsely or off this grid
+must analyse the drop again.
 
 Clocks and timing
 -----------------
@@ -94,10 +124,45 @@ a reset.
 Power
 -----
 
-The macro has one supply pair, VDD and VSS, on an M8 and M9 mesh that the
-chip feeds from bumps on a 50 um pitch for each rail. The macro's share of
-the static drop is 2.4% at workload power (3% at 1.25 times workload power),
-2.0% in the top level and 0.4% in each partition.
+The macro has one supply pair, VDD and VSS, on the M8 and M9 mesh that the
+chip feeds from bumps on a 50 um pitch for each rail (Placement and pins).
+The macro's share of the static drop is 2.4% at workload power (3% at 1.25
+times workload power), 2.0% in the top level and 0.4% in each partition.
+
+Power at the workload, in function mode at TT, from the sign-off runs R24
+(partition) and R29 (top), split by ``make power-split``:
+
+==================================== ======= ========== ======== ========
+mW                                   logic   clock tree memories total
+==================================== ======= ========== ======== ========
+Sign-off's figure: each memory's
+Liberty power plus the limit's 1.8
+mW
+  one partition                      24.2    4.5        61.2     89.9
+  the top's own cells                20.8    2.7        9.6      33.2
+  the macro                          117.7   20.5       254.5    392.8
+Memories at the specification's 1.8
+mW (128x64) and 2.2 mW (256x64)
+  one partition                      24.2    4.5        14.4     43.1
+  the top's own cells                20.8    2.7        4.4      28.0
+  the macro                          117.7   20.5       62.0     200.3
+==================================== ======= ========== ======== ========
+
+The clock tree column is the tree's buffers; the flops' own clock pins are
+in logic. Sign-off's own figure for the macro is 393.6 mW
+(R29), which takes each partition's power from the partition's own run and
+is 0.8 mW above the sum of the tables. The memory figures rest on the memories' abstract
+Liberty, which is typical-only, so every memory figure is an estimate.
+
+In shift mode (half the flops toggling at 200 MHz) the own IR check
+estimates 9.7 mW a partition and 46.5 mW for the macro, which it analyses
+at 1.25 times (58.1 mW).
+
+Static drop, with the chip's bumps as above: sign-off reads 0.34% in the
+partition (R24) and 1.63% on VSS at the western counter memory and 1.34% on
+VDD where partition 0 is fed, in the top (R29). The own check at 1.25 times power
+reads 0.47% and 0.11% in the partition and 1.44% and 0.33% in the top
+(workload and shift), against shares of 0.5% and 2.5%.
 
 Scan
 ----

@@ -35,6 +35,12 @@ R21   -            crozon_fec  routed, IR only        +42.6    0        +18.4   
 R22   ``b30df79``  crozon_fec  routed, sign-off       +48.7    0        +16.6     0        0     4,540 cells   33,945   ``top_grid.rst``
 R23   ``223a0f5``  fec_port    release, sign-off      +42.2    0        +13.5     0        0     6,449 cells   42,277   ``top_grid.rst``
 R23   ``223a0f5``  crozon_fec  release, sign-off      +48.7    0        +16.6     0        0     4,540 cells   33,945   ``top_grid.rst``
+R24   ``2899c73``  fec_port    routed, sign-off       +70.8    0        +14.5     0        0     6,479 cells   42,592   ``outline_closure.rst``
+R25   ``7d6713c``  crozon_fec  routed, sign-off       +66.3    0        +16.6     0        0     4,325 cells   31,573   ``outline_closure.rst``
+R26   ``7d6713c``  crozon_fec  routed, sign-off       +66.3    0        +16.6     0        0     4,325 cells   31,573   ``outline_closure.rst``
+R27   ``d16c24c``  crozon_fec  routed, slack only     +62.5    -        -         0        -     -             32,551   ``outline_closure.rst``
+R28   -            crozon_fec  routed, IR only        +32.9    0        +16.4     0        -     -             34,630   ``outline_closure.rst``
+R29   ``3ca0441``  crozon_fec  routed, sign-off       +37.7    0        +11.8     0        0     4,611 cells   34,630   ``outline_closure.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -52,12 +58,17 @@ of its sign-off report was kept; R15 was a working copy of both
 levels with only the north M6 pair, and its figures are the flat timing
 check's. R20 and R23 were ``make signoff`` in a fresh clone, one row a
 level. R21
-was a working copy with its slack from the flow's reports.
+was a working copy with its slack from the flow's reports. R25 failed only
+``levels``, having started before the partition's run R24 had ended; R26
+ran the same layout again and failed ``ir`` (2.53%), and was stopped after
+it. R27 rebuilt R19's top from ``d16c24c`` in a working copy and ran
+sign-off for ``slack`` alone. R28 was two working copies with different
+supply meshes, run for ``ir`` alone; its slack is the flow's.
 
-``crozon_fec_routed.png`` is R22's routed top and ``fec_port_routed.png``
-R18's routed partition, both drawn by ``make pictures``.
-``crozon_fec_ir_VSS_workload.png`` is the top's VSS drop in R23's own IR
-check at 1.25 times the workload estimate, drawn by ``scripts/ir_map.py``
-in ``make handoff``: dark blue is no drop and red the worst, 9.74 mV at a
-memory clock buffer. Each partition is one point there, since the top sees
-it as one instance.
+``crozon_fec_routed.png`` is R29's routed top and ``fec_port_routed.png``
+R24's routed partition, both drawn by ``make pictures``.
+``crozon_fec_ir_VSS_workload.png`` is the top's VSS drop in the own IR
+check of R29's layout at 1.25 times the workload estimate, drawn by
+``scripts/ir_map.py`` in ``make handoff``: dark blue is no drop and red the
+worst, 10.08 mV at a memory clock buffer. Each partition is one point
+there, since the top sees it as one instance.
