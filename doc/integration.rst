@@ -12,7 +12,10 @@ Views
 into ``build/handoff/``, together with the IR maps and hold reports (``make
 handoff`` alone once the layouts are built). The figures in this note come
 from the sign-off runs R24 (partition) and R29 (top) and the own checks on
-the same layouts; a release run of the same commit rebuilds them exactly.
+the same layouts. Release 1.0 is commit ``f8dcb62``; its release run R31
+(``make THREADS=8 signoff handoff power-split SIGNOFF_FLAGS=--release`` in a
+fresh clone, 1 h 25 min 34 s) rebuilt these views and gave the same figures
+at both levels (``runs/release_1_0.rst``).
 
 ===================================== ==================================================
 View                                  Use

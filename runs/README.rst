@@ -41,6 +41,10 @@ R26   ``7d6713c``  crozon_fec  routed, sign-off       +66.3    0        +16.6   
 R27   ``d16c24c``  crozon_fec  routed, slack only     +62.5    -        -         0        -     -             32,551   ``outline_closure.rst``
 R28   -            crozon_fec  routed, IR only        +32.9    0        +16.4     0        -     -             34,630   ``outline_closure.rst``
 R29   ``3ca0441``  crozon_fec  routed, sign-off       +37.7    0        +11.8     0        0     4,611 cells   34,630   ``outline_closure.rst``
+R30   ``f8dcb62``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_0.rst``
+R30   ``f8dcb62``  crozon_fec  release, cut off       -        -        -         0        -     -             34,630   ``release_1_0.rst``
+R31   ``f8dcb62``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_0.rst``
+R31   ``f8dcb62``  crozon_fec  release, sign-off      +37.7    0        +11.8     0        0     4,611 cells   34,630   ``release_1_0.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -64,6 +68,11 @@ ran the same layout again and failed ``ir`` (2.53%), and was stopped after
 it. R27 rebuilt R19's top from ``d16c24c`` in a working copy and ran
 sign-off for ``slack`` alone. R28 was two working copies with different
 supply meshes, run for ``ir`` alone; its slack is the flow's.
+R30 and R31 were the release run of release 1.0 (``make THREADS=8 signoff
+handoff power-split SIGNOFF_FLAGS=--release`` in a fresh clone of
+``f8dcb62``, one row a level). R30 was cut off when its machine was shut
+down during the top's sign-off; R31 ran it again on a new machine and
+passed at both levels in 1 h 25 min 34 s.
 
 ``crozon_fec_routed.png`` is R29's routed top and ``fec_port_routed.png``
 R24's routed partition, both drawn by ``make pictures``.
