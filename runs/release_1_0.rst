@@ -112,6 +112,9 @@ CI
 ``THREADS=4``, passed in 26 min 28 s on the same machine, beside the release
 run. An earlier CI run of the same commit on the previous machine passed in
 23 min 54 s.
+CI passed again, the same way, on ``ce8ab1b``, the commit that added this
+record (after the release, only records, docs and the excerpt script had
+changed), in 30 min 15 s.
 
 R30, cut off
 ------------
