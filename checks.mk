@@ -135,6 +135,19 @@ check-flat-timing: $(FLAT_INPUTS)
 	  grep -E "^(PASS|FAIL)" $$report || status=1; \
 	done; done; exit $$status
 
+# Clock arrival at every register of the macro, flat, by owner, and where
+# the hold buffers' chains end, with the skew on their worst hold paths:
+# a report, each mode and corner in a session of its own.
+.PHONY: clock-arrivals
+clock-arrivals: $(FLAT_INPUTS)
+	@mkdir -p build/checks
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  name=build/checks/clock_arrivals_$${mode}_$${corner}; \
+	  MODE=$$mode CORNER=$$corner ARRIVALS_TSV=$$name.tsv CHAINS_TSV=$${name}_chains.tsv \
+	    $(ROUTER_RUN) scripts/clock_arrivals.tcl > $$name.txt || status=1; \
+	  grep -E "^(tabled|FAIL)" $$name.txt || status=1; \
+	done; done; exit $$status
+
 # The flat check must fail on a clock it can't meet and on a copy without
 # parasitics, each for its own reason.
 check-flat-timing-fails: $(FLAT_INPUTS)
