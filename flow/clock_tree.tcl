@@ -226,7 +226,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set repair_setup 1
+set repair_hold_margin $hold_margin
+source flow/repair_timing.tcl
 detailed_placement
 check_placement -verbose
 

@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
 # Global routing stays open, so that the repair's new and resized cells get
 # routes; the extracted nets keep their parasitics until they change.
 global_route -start_incremental
-repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
+set repair_setup 0
+set repair_hold_margin $eco_hold_margin
+source flow/repair_timing.tcl
 
 # placement of the new and resized cells
 # Every other cell is locked, so that legalisation moves nothing that is

@@ -4,6 +4,12 @@ set corners {slow fast}
 source flow/libraries.tcl
 read_db $build_dir/10_clock_tree.odb
 source $platform/setRC.tcl
+if {$estimate_by_rules} {
+  if {![info exists ::env(ESTIMATES_BY_RULES)]} {
+    error "global_route.tcl: the settings ask for ESTIMATES_BY_RULES, which the environment lacks"
+  }
+  source $::env(ESTIMATES_BY_RULES)
+}
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set_dont_use $dont_use_cells
@@ -56,7 +62,9 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set repair_setup 1
+set repair_hold_margin $hold_margin
+source flow/repair_timing.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/11_congestion_final.rpt
 check_placement -verbose

@@ -44,6 +44,13 @@ set sram_clock_lead 2
 # timing repair (ps)
 set setup_margin 10
 set hold_margin 10
+# Whether the hold repair aims at its margin and pads no end that meets it,
+# whether estimates from the global route on foretell extraction by the
+# platform's rules, and the cells that the hold repair alone may use though
+# barred elsewhere: see each level's settings.
+set hold_repair_to_margin 0
+set estimate_by_rules 0
+set hold_cells {}
 # The ECO on the extracted layout needs little in hand.
 set eco_hold_margin 5
 

@@ -94,9 +94,37 @@ set unbuffered_ports {clk}
 set block_clock_pin clk
 
 # timing repair (ps)
-# Extraction read the partitions' input pins up to 15 ps worse for hold
-# than the global routes did, so the top keeps 20 ps in hand.
+# Hold repair keeps 20 ps in hand at the tree and the global route. Release
+# 1.0 kept them because extraction read the partitions' input pins up to
+# 15 ps worse than the global routes; with the estimates below, extraction
+# reads them at most 2.7 ps worse (R33d). What sign-off reads worse than the
+# flow now sets the margin: up to 8 ps at the input ports in function mode,
+# whose hold counts from a register's early clock with no credit for the
+# tree that it shares with the capturing register (R33d: cfg_in_valid
+# +20.4 ps in the flow, +12.3 ps at sign-off).
 set hold_margin 20
+# The ECO on the extracted layout keeps as much hold in hand as release 1.0
+# signed off with (+11.8 ps at FF), and a little more.
+set eco_hold_margin 15
+# Estimates from the global route on foretell extraction by the platform's
+# rules.
+# Without them the global routes read the strip's clock 32 ps late at the
+# fast corner (63 ps at the slow one) against extraction and the
+# partitions' pins 16 ps (32 ps) late, and the repair there gave release
+# 1.0 4,249 hold buffers, most of them on paths from the partitions that
+# extraction then read 50 ps and more over the margin. The tree is built on
+# the estimates of release 1.0: built on the rules', it came out 20 ps
+# earlier in the strip and cost 18 ps of setup in shift mode (R33b).
+set estimate_by_rules 1
+# The hold repair aims at the margin and no further: by default it also
+# pads ends that already meet it (at the global route one end went from
+# 19.3 to 65.1 ps, and 85 ends took 766 buffers; 82 with this setting).
+set hold_repair_to_margin 1
+# The kit's delay cells, barred with all fractional drives to ease
+# congestion, serve the hold repair alone: an HB4xp67 delays about 35 ps at
+# FF where a BUFx2 delays 13 ps, and the input ports' chains took three or
+# four BUFx2 each.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # counter SRAMs
 # Both stand at the west end of the strip, mirrored so that their pins face
