@@ -22,8 +22,12 @@ def main(paths):
         sys.stderr.write(__doc__)
         return 1
     for path in paths:
-        with open(path) as handle:
-            lines = [line.rstrip("\n") for line in handle]
+        try:
+            with open(path) as handle:
+                lines = [line.rstrip("\n") for line in handle]
+        except OSError as error:
+            sys.stderr.write(f"{error}\n")
+            return 1
         if not lines or lines[0].split("\t") != HEADER:
             sys.stderr.write(f"{path}: not a power report of instances\n")
             return 1
