@@ -415,12 +415,13 @@ proc next_stop {net port} {
         return $iterm
       }
     }
-    # Chains pass buffers, inverters, the scan_en gate in front of each
-    # scan_out port, and lockup latches.
+    # Chains pass buffers, the kit's delay cells (HB*, which the top's hold
+    # repair uses), inverters, the scan_en gate in front of each scan_out
+    # port, and lockup latches.
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "A" && [regexp {^(BUF|INV|AND2)} [$master getName]]} {
+      if {$pin eq "A" && [regexp {^(BUF|HB|INV|AND2)} [$master getName]]} {
         lappend queue [[[$iterm getInst] findITerm Y] getNet]
       } elseif {$pin eq "D" && [regexp {^DLL} [$master getName]]} {
         lappend queue [[[$iterm getInst] findITerm Q] getNet]
