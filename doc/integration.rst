@@ -11,11 +11,11 @@ Views
 ``make signoff handoff`` builds the hand-off views from a clean checkout
 into ``build/handoff/``, together with the IR maps and hold reports (``make
 handoff`` alone once the layouts are built). The figures in this note come
-from the sign-off runs R24 (partition) and R29 (top) and the own checks on
-the same layouts. Release 1.0 is commit ``f8dcb62``; its release run R31
-(``make THREADS=8 signoff handoff power-split SIGNOFF_FLAGS=--release`` in a
-fresh clone, 1 h 25 min 34 s) rebuilt these views and gave the same figures
-at both levels (``runs/release_1_0.rst``).
+from release 1.1's sign-off run R35 (the partition of R24, unchanged, and
+the top of R35) and the own checks on the same layouts; its release run is
+recorded in ``runs/release_1_1.rst``. Release 1.0 is commit ``f8dcb62``
+(release run R31, ``runs/release_1_0.rst``); its top had the same outline,
+pins and views but 6,517 hold buffers where release 1.1's has 1,508.
 
 ===================================== ==================================================
 View                                  Use
@@ -97,6 +97,17 @@ the five shift clocks (``scan_clk_top`` and ``scan_clk_p0`` to
 ``scan_clk_p3``) run at 5 ns, each rising 1 ns after the previous, from one
 tester clock. The two modes are exclusive. Capture is not signed off.
 
+The macro's clock tree starts at ``clk`` in the middle of the south edge.
+In function mode it reaches the strip's registers at 514 to 540 ps at SS
+(261 to 286 ps at FF) and each partition's registers at 483 to 522 ps (248
+to 289 ps), about 300 ps of it at SS (165 ps at FF) in the partition's own
+tree behind its pin (R35, flat). Sign-off reads 62.3 ps of clock skew and 17.1 ps between the
+port registers and the mean arrival (R35; the partition 28.7 and 15.9 ps).
+The port budgets below count from that mean arrival, so a chip that
+balances its own tree against the macro's should take the mean clock
+arrival at the macro's registers: 500 ps at SS, 346 ps at TT and 261 ps at
+FF in function mode (sign-off's figures, R35).
+
 The macro's pins assume these delays outside it, measured from the mean
 clock arrival at the macro's registers:
 
@@ -133,7 +144,7 @@ The macro's share of the static drop is 2.4% at workload power (3% at 1.25
 times workload power), 2.0% in the top level and 0.4% in each partition.
 
 Power at the workload, in function mode at TT, from the sign-off runs R24
-(partition) and R29 (top), split by ``make power-split``:
+(partition) and R35 (top), split by ``make power-split``:
 
 ==================================== ======= ========== ======== ========
 mW                                   logic   clock tree memories total
@@ -142,30 +153,30 @@ Sign-off's figure: each memory's
 Liberty power plus the limit's 1.8
 mW
   one partition                      24.2    4.5        61.2     89.9
-  the top's own cells                20.8    2.7        9.6      33.2
-  the macro                          117.7   20.5       254.5    392.8
+  the top's own cells                18.9    2.7        9.6      31.2
+  the macro                          115.8   20.5       254.5    390.8
 Memories at the specification's 1.8
 mW (128x64) and 2.2 mW (256x64)
   one partition                      24.2    4.5        14.4     43.1
-  the top's own cells                20.8    2.7        4.4      28.0
-  the macro                          117.7   20.5       62.0     200.3
+  the top's own cells                18.9    2.7        4.4      26.0
+  the macro                          115.8   20.5       62.0     198.3
 ==================================== ======= ========== ======== ========
 
 The clock tree column is the tree's buffers; the flops' own clock pins are
-in logic. Sign-off's own figure for the macro is 393.6 mW
-(R29), which takes each partition's power from the partition's own run and
+in logic. Sign-off's own figure for the macro is 391.6 mW
+(R35), which takes each partition's power from the partition's own run and
 is 0.8 mW above the sum of the tables. The memory figures rest on the memories' abstract
 Liberty, which is typical-only, so every memory figure is an estimate.
 
 In shift mode (half the flops toggling at 200 MHz) the own IR check
-estimates 9.7 mW a partition and 46.5 mW for the macro, which it analyses
-at 1.25 times (58.1 mW).
+estimates 9.7 mW a partition and 45.9 mW for the macro, which it analyses
+at 1.25 times (57.4 mW).
 
 Static drop, with the chip's bumps as above: sign-off reads 0.34% in the
 partition (R24) and 1.63% on VSS at the western counter memory and 1.34% on
-VDD where partition 0 is fed, in the top (R29). The own check at 1.25 times power
-reads 0.47% and 0.11% in the partition and 1.44% and 0.33% in the top
-(workload and shift), against shares of 0.5% and 2.5%.
+VDD where partition 0 is fed, in the top (R35, as in R29). The own check at
+1.25 times power reads 0.47% and 0.11% in the partition and 1.40% and 0.35%
+in the top (workload and shift), against shares of 0.5% and 2.5%.
 
 Scan
 ----

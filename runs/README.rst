@@ -45,6 +45,15 @@ R30   ``f8dcb62``  fec_port    release, sign-off      +70.8    0        +14.5   
 R30   ``f8dcb62``  crozon_fec  release, cut off       -        -        -         0        -     -             34,630   ``release_1_0.rst``
 R31   ``f8dcb62``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_0.rst``
 R31   ``f8dcb62``  crozon_fec  release, sign-off      +37.7    0        +11.8     0        0     4,611 cells   34,630   ``release_1_0.rst``
+R32   ``402dcd5``  both        routed, flow only      +32.9    0        +16.4     0        0     -             34,630   ``release_1_1.rst``
+R33a  -            crozon_fec  routed, flow only      +42.9    0        +18.5     0        0     -             30,333   ``release_1_1.rst``
+R33b  -            crozon_fec  routed, slack only     +48.9    0        +6.7      0        0     -             29,630   ``release_1_1.rst``
+R33d  -            crozon_fec  routed, slack only     +53.7    0        +12.3     0        0     -             30,108   ``release_1_1.rst``
+R33e  -            crozon_fec  routed, slack only     +64.6    0        +13.3     0        0     -             29,307   ``release_1_1.rst``
+R34a  -            fec_port    routed, flow only      +23.3    0        +12.1     0        0     -             42,143   ``release_1_1.rst``
+R34b  -            fec_port    routed, flow only      +32.4    0        +10.0     0        0     -             42,216   ``release_1_1.rst``
+R35   ``b6ad260``  fec_port    routed, sign-off       +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_1.rst``
+R35   ``b6ad260``  crozon_fec  routed, sign-off       +64.6    0        +13.3     0        0     4,114 cells   29,307   ``release_1_1.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -74,7 +83,21 @@ handoff power-split SIGNOFF_FLAGS=--release`` in a fresh clone of
 down during the top's sign-off; R31 ran it again on a new machine and
 passed at both levels in 1 h 25 min 34 s.
 
-``crozon_fec_routed.png`` is R29's routed top and ``fec_port_routed.png``
+R32 rebuilt release 1.0's flow on this machine; its figures are the flow's
+ECO stage, and its layouts equal R24's and R29's, whose sign-off figures
+hold for it. R33 and R34 were working copies on R32's detailed placements:
+R33 the top from its tree on, with the partition's views of R32, R34 the
+partition from its tree on; R33's sign-off figures are ``signoff run --only
+slack`` (R33e's setup is function mode's; in shift mode it read +76.7 ps),
+the others the flow's at the ECO stage. R33c and R34c (the cut layers'
+resistance set for extraction) gave the same SPEF as R33b and R32 and have
+no row. ``release_1_1.rst`` gives each.
+
+R35 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of ``b6ad260``, one row a level; its partition is R24's layout, byte for
+byte.
+
+``crozon_fec_routed.png`` is R35's routed top and ``fec_port_routed.png``
 R24's routed partition, both drawn by ``make pictures``.
 ``crozon_fec_ir_VSS_workload.png`` is the top's VSS drop in the own IR
 check of R29's layout at 1.25 times the workload estimate, drawn by

@@ -1,18 +1,18 @@
 name,figure,value
 crozon_fec,bench_pcs_blocks_per_kcycle,1470.6
-crozon_fec,cell_area_um2,4611.16
+crozon_fec,cell_area_um2,4114.46
 crozon_fec,core_area_um2,107051
 crozon_fec,die_area_um2,108543
 crozon_fec,excepted_endpoints,4
 crozon_fec,exceptions,8
-crozon_fec,hold_slack_ns,0.011798
+crozon_fec,hold_slack_ns,0.013263
 crozon_fec,max_delays_ns,0.5
 crozon_fec,period_ns,0.941
-crozon_fec,power_mw,393.57
-crozon_fec,setup_slack_ns,0.037651
+crozon_fec,power_mw,391.627
+crozon_fec,setup_slack_ns,0.064594
 crozon_fec,synth_cells,20888
 crozon_fec,timed_endpoints,27415
-crozon_fec,wire_length_um,409708
+crozon_fec,wire_length_um,402156
 fec_port,bench_pcs_blocks_per_kcycle,1470.6
 fec_port,cell_area_um2,6478.55
 fec_port,core_area_um2,18270.5
