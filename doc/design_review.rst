@@ -68,7 +68,7 @@ First review
      - The top's 2.0% IR share fails with one feed point a bump.
      - medium
      - Feed points spread on the M9 straps under a 16 um pad; workload power estimate recorded at the first placement and held under about 185 mW.
-     - ``runs/ir_first.rst`` (top 185.5 mW placed, estimate; worst drop 1.30% at 1.25 times power); the routed top's sign-off read 1.90% at 392.8 mW (R19, ``runs/second_route.rst``) and, with M5 straps over the counter memories, 1.78% at 393.3 mW (R22, ``runs/top_grid.rst``); on the specification's smaller outline, with 8 bumps a rail across, 2.53% (R26) and, with a 2.0 um M8 and M9 mesh, 1.63% at 393.6 mW (R29, ``runs/outline_closure.rst``), within the share, while the 185 mW budget is exceeded, mostly by the register files' power as the locked limits count it
+     - ``runs/ir_first.rst`` (top 185.5 mW placed, estimate; worst drop 1.30% at 1.25 times power); the routed top's sign-off read 1.90% at 392.8 mW (R19, ``runs/second_route.rst``) and, with M5 straps over the counter memories, 1.78% at 393.3 mW (R22, ``runs/top_grid.rst``); on the specification's smaller outline, with 8 bumps a rail across, 2.53% (R26) and, with a 2.0 um M8 and M9 mesh, 1.63% at 393.6 mW (R29, ``runs/outline_closure.rst``) and, with release 1.1's top, 1.63% at 391.6 mW (R35, ``runs/release_1_1.rst``), within the share, while the 185 mW budget is exceeded, mostly by the register files' power as the locked limits count it
 
 Second review
 -------------

@@ -186,6 +186,33 @@ use them: 1,508 hold buffers (841 HB1, 138 HB2, 211 HB3, 249 HB4, 69 BUFx2),
 no router violation, and setup and hold above release 1.0 in both modes.
 R33e is the flow of ``b6ad260``.
 
+Stage by stage
+--------------
+
+The top of release 1.0 (R32) and of release 1.1 (R35), from the flow's
+stage reports (slack the flow's own, on estimates up to the global route
+and extracted at the ECO) and logs. The tree is the same: the builder made
+196 buffers in both, with a latency of 228.0 to 544.2 ps and 6,731 um of
+wire at SS, since the tree still runs on release 1.0's estimates.
+
+=================================== ============ ============
+Top, flow                           R32          R35
+=================================== ============ ============
+Hold buffers after the tree         2,259        1,435
+Cells after the tree                29,979       29,155
+Setup, hold after the tree          +55.5, +20.0 +55.5, +20.0
+Hold buffers added at global route  4,249        73
+Cells after the global route        34,621       29,307
+Setup, hold after the global route  +39.8, +20.0 +51.7, +20.0
+Hold buffers added by the ECO       9            0
+Setup, hold at the ECO, extracted   +32.9, +16.4 +60.6, +18.1
+Port-register skew, sign-off        18.6 ps      17.1 ps
+=================================== ============ ============
+
+Hold buffers are counted by instance name in each stage's DEF. At R35's
+global route the log also names 3 hold buffers inserted by the setup
+repair, which the stage's DEF does not hold, so it adds 73 of its 76.
+
 R35: both levels signed off
 ---------------------------
 
