@@ -12,8 +12,11 @@ Views
 into ``build/handoff/``, together with the IR maps and hold reports (``make
 handoff`` alone once the layouts are built). The figures in this note come
 from release 1.1's sign-off run R35 (the partition of R24, unchanged, and
-the top of R35) and the own checks on the same layouts; its release run is
-recorded in ``runs/release_1_1.rst``. Release 1.0 is commit ``f8dcb62``
+the top of R35) and the own checks on the same layouts. Release 1.1 is
+commit ``b28430f``; its release run R36 (``make THREADS=8 signoff handoff
+power-split SIGNOFF_FLAGS=--release`` in a fresh clone, 1 h 21 min 55 s)
+rebuilt these views and gave the same figures at both levels
+(``runs/release_1_1.rst``). Release 1.0 is commit ``f8dcb62``
 (release run R31, ``runs/release_1_0.rst``); its top had the same outline,
 pins and views but 6,517 hold buffers where release 1.1's has 1,508.
 

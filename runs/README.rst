@@ -54,6 +54,8 @@ R34a  -            fec_port    routed, flow only      +23.3    0        +12.1   
 R34b  -            fec_port    routed, flow only      +32.4    0        +10.0     0        0     -             42,216   ``release_1_1.rst``
 R35   ``b6ad260``  fec_port    routed, sign-off       +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_1.rst``
 R35   ``b6ad260``  crozon_fec  routed, sign-off       +64.6    0        +13.3     0        0     4,114 cells   29,307   ``release_1_1.rst``
+R36   ``b28430f``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_1.rst``
+R36   ``b28430f``  crozon_fec  release, sign-off      +64.6    0        +13.3     0        0     4,114 cells   29,307   ``release_1_1.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -95,7 +97,9 @@ no row. ``release_1_1.rst`` gives each.
 
 R35 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a fresh clone
 of ``b6ad260``, one row a level; its partition is R24's layout, byte for
-byte.
+byte. R36 was the release run of release 1.1 (``make THREADS=8
+signoff handoff power-split SIGNOFF_FLAGS=--release`` in a fresh clone of
+``b28430f``), which passed at both levels in 1 h 21 min 55 s.
 
 ``crozon_fec_routed.png`` is R35's routed top and ``fec_port_routed.png``
 R24's routed partition, both drawn by ``make pictures``.

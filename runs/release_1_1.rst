@@ -348,3 +348,60 @@ of 75.50 mW), 5.2 mW in the macro (``scripts/hold_power.py`` on the power
 reports of a sign-off ``power`` run of R32's layouts). In R35 the top's
 1,508 hold buffers draw 0.21 mW (0.7% of 27.61 mW), and the top's cells
 1.95 mW less; the memories are unchanged.
+
+The release run
+---------------
+
+Release 1.1 is commit ``b28430f``: the flow of ``b6ad260``, the floorplan
+check of ``03d01a3`` and R35's record. Its release run R36 ran on
+2026-12-21 in a fresh clone of ``b28430f`` with an empty build folder:
+
+::
+
+   make THREADS=8 signoff handoff power-split SIGNOFF_FLAGS=--release
+
+It started at 18:53:01 UTC and ended at 20:14:57 UTC: **1 h 21 min 55 s**
+of wall time, 988% CPU on average, 29.6 GB peak memory (``/usr/bin/time
+-v`` around make). make exited 0. The stages, from the times of the files
+they wrote:
+
+========================================================== =========== ======
+Stage                                                      Ended (UTC) Took
+========================================================== =========== ======
+partition: synthesis, floorplan to GDS                     18:57:14    4 min
+partition: sign-off with the release bars                  19:27:27    30 min
+partition views, a corner a session; top: synthesis to GDS 19:33:05    6 min
+top: sign-off with the release bars                        20:11:06    38 min
+own checks: scan, SLVT, IR, reset, crossbar, flat timing,  20:13:35    2 min
+floorplan
+hand-off views, IR maps, hold reports, power split         20:14:57    1 min
+========================================================== =========== ======
+
+Both levels passed with the release bars: the partition 29 checks, the top
+30 (``lock`` and ``levels`` among them), and the record check found every
+figure equal to ``runs/signoff.csv`` (15 of the partition, 16 of the top).
+The excerpts ``signoff_excerpts/R36_fec_port.txt`` and
+``R36_crozon_fec.txt`` give the same figures and worst paths as R35's. The
+own checks gave R35's figures (flat timing above, scan shift through 87
+chains, SLVT, IR, reset, crossbar, floorplan on both levels), the power
+split R35's, and ``build/handoff/`` holds the macro's GDS, LEF, netlist,
+Liberty at SS, TT and FF in function and shift mode, SPEF of the top and
+the partition at each corner, the SDC of both modes, the IR maps and the
+flat hold reports.
+
+CI
+--
+
+``.ci/run`` on ``b28430f`` in a fresh clone, with an empty HOME and
+``THREADS=4``, passed in 24 min 37 s on the same machine, beside the release
+run.
+
+What is left
+------------
+
+Every target of release 1.1 is met, and nothing stands in ``tb/pending``.
+The weaknesses that the work found are in the README: the top's hold margin
+is an allowance for what sign-off reads worse than the flow at input ports
+(up to 8 ps), not a model of it; the top's hold repair uses delay cells that
+the platform bars elsewhere; and the partition keeps its padded hold repair
+and its 2,710 hold buffers, since the two trials on it cost setup.
