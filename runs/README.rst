@@ -56,6 +56,8 @@ R35   ``b6ad260``  fec_port    routed, sign-off       +70.8    0        +14.5   
 R35   ``b6ad260``  crozon_fec  routed, sign-off       +64.6    0        +13.3     0        0     4,114 cells   29,307   ``release_1_1.rst``
 R36   ``b28430f``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_1.rst``
 R36   ``b28430f``  crozon_fec  release, sign-off      +64.6    0        +13.3     0        0     4,114 cells   29,307   ``release_1_1.rst``
+R37   ``7a0e0df``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_1.rst``
+R37   ``7a0e0df``  crozon_fec  release, sign-off      +64.6    0        +13.3     0        0     4,114 cells   29,307   ``release_1_1.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -99,7 +101,10 @@ R35 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a fresh clone
 of ``b6ad260``, one row a level; its partition is R24's layout, byte for
 byte. R36 was the release run of release 1.1 (``make THREADS=8
 signoff handoff power-split SIGNOFF_FLAGS=--release`` in a fresh clone of
-``b28430f``), which passed at both levels in 1 h 21 min 55 s.
+``b28430f``), which passed at both levels in 1 h 21 min 55 s. R37 ran the
+same command at ``7a0e0df`` (release 1.1's flow and design) in an empty
+build folder on a replaced machine, in 36 min 49 s: the same figures,
+but for the partition's mutant count (mutant 19 proved equivalent).
 
 ``crozon_fec_routed.png`` is R35's routed top and ``fec_port_routed.png``
 R24's routed partition, both drawn by ``make pictures``.

@@ -396,6 +396,41 @@ CI
 ``THREADS=4``, passed in 24 min 37 s on the same machine, beside the release
 run.
 
+The machine was then replaced (Debian 13, system Python 3.13; the design
+tools and the sign-off command at the versions of ``tools/README.rst``).
+There ``.ci/run`` on ``7a0e0df`` stopped after 6 s: pip refused to install
+pytest into the system Python, which the distribution marks as externally
+managed (PEP 668). ``fed25f1`` installs pytest from the distribution's
+package (``python3-pytest``) instead, and ``.ci/run`` on ``fed25f1`` in a
+fresh clone, with an empty HOME and ``THREADS=4``, passed in 10 min 42 s.
+CI of ``b28430f`` itself on such a machine needs that ``.ci/run``.
+
+Rebuild on the replaced machine
+-------------------------------
+
+R37 ran the release command (``make THREADS=8 signoff handoff power-split
+SIGNOFF_FLAGS=--release``) at ``7a0e0df`` in an empty build folder on the
+replaced machine, on 2026-12-21 from 20:50:29 to 21:27:18 UTC: 36 min 49 s
+(peak memory was not measured). Only records and docs changed between
+``b28430f`` and ``7a0e0df``. make exited 0; the sign-off command said
+``SIGNOFF PASS`` with the release bars at both levels (partition 29 checks,
+top 30) and its record check found every figure equal to
+``runs/signoff.csv`` (15 and 16). The own checks gave R35's figures
+(flat timing: function +41.5/+22.8/+8.9 ps, shift +81.1/+37.5/+15.3 ps;
+IR, scan, SLVT, reset, crossbar and floorplan passing), and the worst paths
+in ``signoff_excerpts/R37_fec_port.txt`` and ``R37_crozon_fec.txt`` are
+R36's.
+
+One figure differs: the partition's mutant check proved partition mutant 19
+equivalent this time (``tb/mutants.rst`` had argued it), so 27 of the 30
+mutants over all modules count (90.0%; R36 86.7%). Mutants 5, 10 and 20
+survive as before, and the control draw and the top's mutants are R36's.
+
+The partition's timing views of R37, written a corner a session, carry
+the corner's own clock-to-output: the first table entry of each
+rising-edge arc (1,082 arcs) spans 354.8 to 570.9 ps at SS, 247.4 to
+399.4 ps at TT and 186.4 to 303.5 ps at FF, as in R31.
+
 What is left
 ------------
 
