@@ -402,7 +402,8 @@ There ``.ci/run`` on ``7a0e0df`` stopped after 6 s: pip refused to install
 pytest into the system Python, which the distribution marks as externally
 managed (PEP 668). ``fed25f1`` installs pytest from the distribution's
 package (``python3-pytest``) instead, and ``.ci/run`` on ``fed25f1`` in a
-fresh clone, with an empty HOME and ``THREADS=4``, passed in 10 min 42 s.
+fresh clone, with an empty HOME and ``THREADS=4``, passed in 10 min 42 s,
+and on ``145d18e`` (this record) in 20 min 33 s.
 CI of ``b28430f`` itself on such a machine needs that ``.ci/run``.
 
 Rebuild on the replaced machine
