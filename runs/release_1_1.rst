@@ -405,6 +405,12 @@ package (``python3-pytest``) instead, and ``.ci/run`` on ``fed25f1`` in a
 fresh clone, with an empty HOME and ``THREADS=4``, passed in 10 min 42 s,
 and on ``145d18e`` (this record) in 20 min 33 s.
 CI of ``b28430f`` itself on such a machine needs that ``.ci/run``.
+On the next machine the first ``python3`` on PATH was a pyenv build (3.11.7),
+which the distribution's package does not reach, and ``.ci/run`` on
+``9187c07`` stopped after 2 s (``No module named pytest``). ``9080d3a``
+installs pytest with pip into that ``python3`` when the package leaves it
+without one; ``.ci/run`` on ``9080d3a`` in a fresh clone with an empty HOME
+passed in 21 min 9 s.
 
 Rebuild on the replaced machine
 -------------------------------
