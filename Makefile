@@ -231,3 +231,4 @@ check-floorplan-fails:
 	@echo "floorplan check failed on a routed signal in the M6 band as it should"
 
 include checks.mk
+include eco/eco1/eco1.mk
