@@ -55,3 +55,95 @@ $(ECO1_PORT)/views/fec_port_%.lib: $(ECO1_PORT)/14_finish.odb flow/views.tcl con
 
 .PHONY: eco1-partition
 eco1-partition: $(ECO1_LAYOUT) $(ECO1_PORT)/final.gds $(ECO1_VIEWS)
+
+# The top's layout is release 1.1's, unchanged: its DEF and netlists are
+# copied, and its stream is merged again with the ECO'd partition's.
+ECO1_TOP := build/crozon_fec_eco1
+$(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(ECO1_TOP)/final_logic.v $(ECO1_TOP)/final.spef &: \
+  build/crozon_fec/final.def build/crozon_fec/final.v build/crozon_fec/final.spef
+	@mkdir -p $(ECO1_TOP)
+	cp build/crozon_fec/final.def build/crozon_fec/final.v build/crozon_fec/final_logic.v build/crozon_fec/final.spef $(ECO1_TOP)/
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(ECO1_PORT)/final.gds $(ECO1_PORT)/views/fec_port.lef flow/gds.py
+	$(GDS_RUN) --def $< --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(ECO1_PORT)/views/fec_port.lef) \
+	  $(addprefix --gds ,$(KIT_GDS)) --macro-gds $(ECO1_PORT)/final.gds --allow-empty 'fake.*' --out $@ \
+	  > $(ECO1_TOP)/gds.log 2>&1 || (tail -20 $(ECO1_TOP)/gds.log; false)
+
+.PHONY: eco1-top
+eco1-top: $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds
+
+# sign-off of the ECO'd levels, the design as shipped
+.PHONY: fec_port_eco1-signoff crozon_fec_eco1-signoff
+fec_port_eco1-signoff: eco1-sources $(ECO1_PORT)/synth.v $(ECO1_LAYOUT) $(ECO1_PORT)/final.gds
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/fec_port_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/fec_port_eco1_full \
+	  > build/signoff/fec_port_eco1_full.log 2>&1; status=$$?; tail -3 build/signoff/fec_port_eco1_full.log; exit $$status
+crozon_fec_eco1-signoff: fec_port_eco1-signoff eco1-top $(ECO1_VIEWS) build/crozon_fec/synth.v
+	$(SIGNOFF) run signoff/crozon_fec_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/crozon_fec_eco1_full \
+	  > build/signoff/crozon_fec_eco1_full.log 2>&1; status=$$?; tail -3 build/signoff/crozon_fec_eco1_full.log; exit $$status
+
+# The ECO'd macro as the top's scripts see it: a folder laid out as the
+# project's root, whose build/fec_port is the ECO'd partition and whose
+# build/crozon_fec is the release 1.1 top. The top's routed databases and
+# bump list are copied in unchanged.
+ECO1_ROOT := build/eco1/macro
+ECO1_CHECKS := build/eco1/checks
+$(ECO1_TOP)/14_finish.odb $(ECO1_TOP)/13_eco.odb $(ECO1_TOP)/bumps.csv &: \
+  build/crozon_fec/14_finish.odb build/crozon_fec/13_eco.odb build/crozon_fec/bumps.csv
+	@mkdir -p $(ECO1_TOP)
+	cp build/crozon_fec/14_finish.odb build/crozon_fec/13_eco.odb build/crozon_fec/bumps.csv $(ECO1_TOP)/
+$(ECO1_ROOT)/ready: $(ECO1_TOP)/14_finish.odb $(ECO1_TOP)/final.def $(ECO1_VIEWS) $(ECO1_LAYOUT)
+	@rm -rf $(ECO1_ROOT) && mkdir -p $(ECO1_ROOT)/build $(ECO1_CHECKS) $(HANDOFF)
+	@for folder in flow scripts constraints tests sim tb signoff designs; do ln -s $(CURDIR)/$$folder $(ECO1_ROOT)/$$folder; done
+	ln -s $(abspath $(ECO1_PORT)) $(ECO1_ROOT)/build/fec_port
+	ln -s $(abspath $(ECO1_TOP)) $(ECO1_ROOT)/build/crozon_fec
+	ln -s $(abspath $(ECO1_CHECKS)) $(ECO1_ROOT)/build/checks
+	ln -s $(abspath $(HANDOFF)) $(ECO1_ROOT)/build/handoff
+	@touch $@
+
+# the project's own checks on the ECO'd macro
+.PHONY: eco1-checks eco1-check-scan eco1-check-slvt eco1-ir-check eco1-check-xprop eco1-check-xbar \
+  eco1-check-flat-timing eco1-check-floorplan
+eco1-checks: eco1-check-scan eco1-check-slvt eco1-ir-check eco1-check-xprop eco1-check-xbar eco1-check-flat-timing \
+  eco1-check-floorplan
+
+eco1-check-scan: $(ECO1_LAYOUT) $(ECO1_TOP)/final.v
+	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift_check.py --top fec_port \
+	  --netlist $(ECO1_PORT)/final_logic.v --report fec_port=build/fec_port/scan_chains.txt \
+	  --out $(ECO1_CHECKS)/scan_fec_port
+	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift_check.py --top crozon_fec \
+	  --netlist $(ECO1_TOP)/final_logic.v --netlist $(ECO1_PORT)/final_logic.v \
+	  --report crozon_fec=build/crozon_fec/scan_chains.txt --report fec_port=build/fec_port/scan_chains.txt \
+	  --out $(ECO1_CHECKS)/scan_crozon_fec
+
+eco1-check-slvt: $(ECO1_PORT)/final.def $(ECO1_TOP)/final.def
+	tclsh scripts/slvt_share.tcl $^
+
+# The partition runs first: the top reads build/fec_port/ir/power.MODE.txt.
+eco1-ir-check: $(ECO1_ROOT)/ready $(ECO1_TOP)/bumps.csv
+	@status=0; for run in fec_port:func fec_port:shift crozon_fec:func crozon_fec:shift; do \
+	  level=$${run%:*}; mode=$${run#*:}; \
+	  layout=$$([ $$level = fec_port ] && echo LAYOUT=build/fec_port/14_finish.odb); \
+	  (cd $(ECO1_ROOT) && env LEVEL=$$level MODE=$$mode $$layout $(ROUTER_RUN) -log build/$$level/ir_$$mode.log \
+	    scripts/ir_check.tcl > build/$$level/ir_$$mode.txt) || status=1; \
+	  grep -E "^(PASS|FAIL)" $(ECO1_ROOT)/build/$$level/ir_$$mode.txt || status=1; \
+	done; exit $$status
+
+eco1-check-xprop: $(ECO1)/port_regs.patch
+	SIM_RUN="$(SIM_RUN)" scripts/xprop_check.sh --patch $< --out $(ECO1_CHECKS)/xprop
+
+eco1-check-xbar: $(ECO1)/port_regs.patch
+	SIM_RUN="$(SIM_RUN)" scripts/xbar_latency_check.sh --patch $< --out $(ECO1_CHECKS)/xbar_latency
+
+eco1-check-flat-timing: $(ECO1_ROOT)/ready
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  report=build/checks/flat_timing_$${mode}_$${corner}.txt; \
+	  (cd $(ECO1_ROOT) && MODE=$$mode CORNER=$$corner $(ROUTER_RUN) scripts/flat_timing.tcl > $$report) || status=1; \
+	  grep -E "^(PASS|FAIL)" $(ECO1_ROOT)/$$report || status=1; \
+	done; done; exit $$status
+
+eco1-check-floorplan: $(ECO1_PORT)/14_finish.odb scripts/check_floorplan.tcl
+	@mkdir -p $(ECO1_CHECKS)
+	@LEVEL=fec_port LAYOUT=$< $(ROUTER_RUN) -log $(ECO1_CHECKS)/floorplan_routed.log scripts/check_floorplan.tcl \
+	  > $(ECO1_CHECKS)/floorplan_routed.txt || { grep FAIL $(ECO1_CHECKS)/floorplan_routed.txt; false; }
+	@grep utilization $(ECO1_CHECKS)/floorplan_routed.txt; tail -1 $(ECO1_CHECKS)/floorplan_routed.txt

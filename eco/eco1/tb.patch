@@ -1,0 +1,239 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -63,7 +63,7 @@
+ Runs
+ ----
+ 
+-The sign-off list has eleven runs, about 28 s in all in Verilator. The
++The sign-off list has twelve runs, about 28 s in all in Verilator. The
+ survivors of the sign-off mutant check, and why no test at the pins
+ catches them, are in ``mutants.rst``.
+ 
+@@ -126,8 +126,16 @@
+                                                                           read back to back across each loss, and further losses
+                                                                           follow until some read has sampled each cycle around a
+                                                                           loss. No read may show rx aligned (bit 3) with rx in reset
+-                                                                          (bit 1). A lane with every other marker spoiled never locks
+-                                                                          and is not reported as skew.
++                                                                          (bit 1) or with a lane unlocked. A lane with every other
++                                                                          marker spoiled never locks and is not reported as skew.
++12   ``+test=status_snapshot``                                            Three markers in a row spoiled on one lane of every port,
++                                                                          the ports a marker period apart. One STATUS read of each
++                                                                          port a loss, placed against the fall of ``rs_dec_valid`` by
++                                                                          its response. The issue cycle moves by a cycle a loss until
++                                                                          reads one cycle apart show the lane locked and unlocked,
++                                                                          and losses go on until every lane of every port has been
++                                                                          read in the first cycle after its lock bit fell. EVENTS
++                                                                          bit 2 and RX_LOCK_LOST after each loss.
+ ===  ===================================================================  ===========================================================
+ 
+ Readings of the specification
+@@ -164,10 +172,17 @@
+   ``rs_dec_valid`` and an aligned port sends on ``rs_dec`` every cycle. No
+   STATUS read may therefore show bit 3 with bit 1. In the RTL both are set in
+   the cycle after an RX_RESET write, but requests are carried out one at a
+-  time, so no read can sample there. The lane lock bits are not checked
+-  against bit 3, because after a lock loss the RTL still reports the port
+-  aligned in the cycle in which a lane bit falls, and the document does not
+-  say whether the STATUS fields are sampled together.
++  time, so no read can sample there.
++- Since ECO 1 STATUS shows the port aligned only while all four lanes are
++  locked, so no read may show bit 3 unless bits 7:4 are 1111. Release 1.1
++  fails this in the cycle in which a lane lock bit falls, because its bit 3
++  is registered from the lock bits and falls one cycle later.
++- The receive reset that a lock loss starts, and with it the fall of
++  ``rs_dec_valid``, comes a fixed number of cycles after the lane lock bit
++  falls. A read's first response word also comes a fixed number of cycles
++  after its sample cycle, one cycle more for each port from 0 to 3. The
++  ``status_snapshot`` run therefore tells from the time between the two
++  which cycle of a loss a read sampled.
+ - The four cycles of a register write are counted from the data word of a
+   request that does not queue behind others. A CONTROL write queued behind
+   three other writes was seen to reset its port later than that, so the
+--- a/tb/cfg_driver.sv
++++ b/tb/cfg_driver.sv
+@@ -244,6 +244,10 @@
+     end else if (r.target < PORTS && r.address == 2 && !r.expect_error &&
+                  response_words[1][3] && response_words[1][1]) begin
+       fail($sformatf("port %0d STATUS %h shows rx aligned while rx is in reset", r.target, response_words[1]));
++    end else if (r.target < PORTS && r.address == 2 && !r.expect_error &&
++                 response_words[1][3] && response_words[1][7:4] != 4'hF) begin
++      fail($sformatf("port %0d STATUS %h shows rx aligned with lane lock bits %b", r.target, response_words[1],
++                     response_words[1][7:4]));
+     end
+     error_flag[r.id] = response_words[0][30];
+     read_data[r.id] = '0;
+--- a/tb/crozon_fec_tb.sv
++++ b/tb/crozon_fec_tb.sv
+@@ -1641,6 +1641,163 @@
+     end
+   endtask
+ 
++  // STATUS reads placed against a lock loss by the fall of rs_dec_valid. A
++  // read's response follows its sample cycle, and rs_dec_valid's fall follows
++  // the first cycle of a lane's lock loss, by fixed numbers of cycles, so
++  // reads with the same offset from the fall sampled the same cycle of the
++  // loss. The offsets are kept per port because the read return chain is not.
++  localparam int NO_OFFSET = 100000;
++
++  int snapshot_aim[PORTS];
++  int snapshot_locked[PORTS];
++  int snapshot_lost[PORTS];
++  int snapshot_offsets[PORTS][$];
++  int snapshot_lanes[PORTS][$];
++
++  function automatic bit snapshot_found(int p);
++    return snapshot_lost[p] == snapshot_locked[p] + 1;
++  endfunction
++
++  function automatic bit [3:0] snapshot_lanes_hit(int p);
++    bit [3:0] hit;
++    hit = '0;
++    if (!snapshot_found(p)) return hit;
++    foreach (snapshot_offsets[p][i]) begin
++      if (snapshot_offsets[p][i] == snapshot_lost[p]) hit[snapshot_lanes[p][i]] = 1'b1;
++    end
++    return hit;
++  endfunction
++
++  // One STATUS read of port p, issued snapshot_aim[p] cycles after lane k's
++  // third spoiled marker in a row (marker 'index') left pma_tx. The aim then
++  // moves towards the first cycle after the lock bit falls.
++  task automatic snapshot_read(int p, int k, int index);
++    int        lane;
++    int        id;
++    int        offset;
++    int        target;
++    longint    marker;
++    longint    limit;
++    bit [31:0] status;
++    lane = 4 * p + k;
++    limit = cycle + 3000;
++    while (u_channel.marker_cycles[lane].size() <= index && cycle < limit) step(1);
++    if (u_channel.marker_cycles[lane].size() <= index) begin
++      fail($sformatf("port %0d lane %0d: marker %0d never passed the channel", p, k, index));
++      return;
++    end
++    marker = u_channel.marker_cycles[lane][index];
++    if (cycle > marker + longint'(snapshot_aim[p])) begin
++      fail($sformatf("port %0d lane %0d: STATUS read due %0d cycles after the third missed marker, already %0d",
++                     p, k, snapshot_aim[p], cycle - marker));
++      return;
++    end
++    while (cycle < marker + longint'(snapshot_aim[p])) step(1);
++    id = u_cfg.submit(0, p, 2, '0);
++    u_cfg.wait_done(id);
++    limit = cycle + 60;
++    while (dec_fall[p] == 0 && cycle < limit) step(1);
++    if (dec_fall[p] < marker || dec_fall[p] > marker + 40) begin
++      fail($sformatf("port %0d lane %0d: rs_dec_valid last fell at cycle %0d, the third missed marker in a row left pma_tx at %0d",
++                     p, k, dec_fall[p], marker));
++      return;
++    end
++
++    status = u_cfg.read_data[id][31:0];
++    offset = int'(u_cfg.time_response[id] - dec_fall[p]);
++    if (status[7:4] == 4'hF && !status[1]) begin
++      if (offset > snapshot_locked[p]) snapshot_locked[p] = offset;
++    end else if (status[7:4] == ~(4'b0001 << k) && !status[1]) begin
++      if (offset < snapshot_lost[p]) snapshot_lost[p] = offset;
++      snapshot_offsets[p].push_back(offset);
++      snapshot_lanes[p].push_back(k);
++    end
++    if (snapshot_locked[p] >= snapshot_lost[p]) begin
++      fail($sformatf("port %0d STATUS shows every lane locked at offset %0d from the fall of rs_dec_valid, and a lane unlocked at %0d",
++                     p, snapshot_locked[p], snapshot_lost[p]));
++    end
++    if (verbose) begin
++      note($sformatf("port %0d lane %0d: STATUS %h issued %0d cycles after the marker, response %0d cycles from the fall of rs_dec_valid",
++                     p, k, status, snapshot_aim[p], offset));
++    end
++
++    if (snapshot_found(p)) target = snapshot_lost[p];
++    else if (snapshot_locked[p] != -NO_OFFSET) target = snapshot_locked[p] + 1;
++    else if (snapshot_lost[p] != NO_OFFSET) target = snapshot_lost[p] - 1;
++    else target = offset - 2;
++    snapshot_aim[p] += target - offset;
++  endtask
++
++  // One lane of every port loses its lock per round, the ports a marker
++  // period apart, until a STATUS read of each port has sampled the first
++  // cycle after the lock bit fell, for each of its lanes
++  task automatic test_status_snapshot();
++    int       rounds;
++    int       lane[PORTS];
++    bit       done;
++    bit [3:0] hit;
++    longint   limit;
++    for (int j = 0; j < LANES; j++) u_channel.delay_bits[j] = 50;
++    bring_up(2, 16'h0000, 12000);
++    for (int p = 0; p < PORTS; p++) begin
++      clear_counter(p, 13);
++      snapshot_aim[p] = 2;
++      snapshot_locked[p] = -NO_OFFSET;
++      snapshot_lost[p] = NO_OFFSET;
++    end
++
++    rounds = 0;
++    done = 0;
++    while (!done && rounds < 24) begin
++      for (int p = 0; p < PORTS; p++) begin
++        hit = snapshot_lanes_hit(p);
++        lane[p] = (rounds + p) % 4;
++        if (snapshot_found(p)) begin
++          for (int k = 3; k >= 0; k--) if (!hit[k]) lane[p] = k;
++        end
++        rx_clean[p] = 0;
++        dec_fall[p] = 0;
++        u_channel.marker_cycles[4*p + lane[p]].delete();
++        u_channel.spoil_plan[4*p + lane[p]].delete();
++        for (int i = 0; i < p; i++) u_channel.spoil_plan[4*p + lane[p]].push_back(0);
++        for (int i = 0; i < 3; i++) u_channel.spoil_plan[4*p + lane[p]].push_back(1);
++      end
++      for (int p = 0; p < PORTS; p++) begin
++        snapshot_read(p, lane[p], p + 2);
++      end
++      limit = cycle + 3000;
++      while (!spoil_plans_done() && cycle < limit) step(10);
++      wait_links(3, 12000);
++      for (int p = 0; p < PORTS; p++) begin
++        expect_reg(p, 3, 32'hF, 32'h4, $sformatf("port %0d EVENTS after lock loss %0d", p, rounds));
++        reg_write(p, 3, 32'hF);
++        rx_clean[p] = 1;
++      end
++      rounds++;
++      done = 1;
++      for (int p = 0; p < PORTS; p++) begin
++        if (snapshot_lanes_hit(p) != 4'hF) done = 0;
++      end
++    end
++
++    for (int p = 0; p < PORTS; p++) begin
++      hit = snapshot_lanes_hit(p);
++      if (!snapshot_found(p)) begin
++        fail($sformatf("port %0d: no STATUS read reached the first cycle of a lock loss in %0d losses (last read locked at offset %0d, first unlocked at %0d)",
++                       p, rounds, snapshot_locked[p], snapshot_lost[p]));
++      end else if (hit != 4'hF) begin
++        fail($sformatf("port %0d: STATUS read in the first cycle of a lock loss on lanes %b only, in %0d losses", p, hit, rounds));
++      end else if (verbose) begin
++        note($sformatf("port %0d: STATUS read in the first cycle of a lock loss on every lane, offset %0d", p, snapshot_lost[p]));
++      end
++      expect_counter(p, 13, longint'(rounds), "RX_LOCK_LOST");
++    end
++    step(300);
++    for (int p = 0; p < PORTS; p++) begin
++      check_port_status(p, 8'hE4);
++    end
++  endtask
++
+   // Port 0 fed the golden block file, lanes compared with the golden lane file
+   task automatic test_golden();
+     bit [65:0] blocks[410];
+@@ -1777,6 +1934,7 @@
+       "counters":    test_counters();
+       "golden":      test_golden();
+       "markers":     test_markers();
++      "status_snapshot": test_status_snapshot();
+       default:       fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
