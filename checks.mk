@@ -108,15 +108,15 @@ ir-check-fails: build/crozon_fec/bumps.csv
 	  echo "IR check passed a top fed at one corner"; false; \
 	fi
 
-# The macro's function-mode power split into logic, clock tree and memories,
-# with the memories as the sign-off counts them and at the specification's
-# figures, from both levels' sign-off runs, and the shift power of the own IR
-# check. Run after make signoff.
+# The shipped macro's function-mode power split into logic, clock tree and
+# memories, with the memories as the sign-off counts them and at the
+# specification's figures, from both ECO'd levels' sign-off runs, and the
+# shift power of the own IR check. Run after make signoff.
 .PHONY: power-split
 power-split:
 	@mkdir -p build/checks
-	python3 scripts/power_split.py build/signoff/fec_port_full/power/instances.tsv \
-	  build/signoff/crozon_fec_full/power/instances.tsv build/fec_port/ir_shift.txt build/crozon_fec/ir_shift.txt \
+	python3 scripts/power_split.py build/signoff/fec_port_eco1_full/power/instances.tsv \
+	  build/signoff/crozon_fec_eco1_full/power/instances.tsv build/fec_port_eco1/ir_shift.txt build/crozon_fec_eco1/ir_shift.txt \
 	  | tee build/checks/power_split.txt
 
 # flat timing of the macro, with the partition's routed netlist and SPEF in
@@ -165,8 +165,12 @@ check-flat-timing-fails: $(FLAT_INPUTS)
 	  || { grep -E "^(PASS|FAIL)" build/checks/flat_timing_clock_only.txt; exit 1; }
 	@echo "flat timing check failed on u_port2 with tests/cases/flat_port_clock_only.spef as it should"
 
-# Every level from the RTL to GDS, the sign-off command on each, and the
-# project's own checks on the results
-.PHONY: signoff
-signoff: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar check-flat-timing \
+# Every level from the RTL to GDS, ECO 1 on release 1.1's routed partition,
+# the sign-off command on the ECO'd levels (the design as shipped), and the
+# project's own checks on them
+.PHONY: signoff signoff-r11
+signoff: crozon_fec_eco1-signoff eco1-checks
+
+# release 1.1's levels as released, and the own checks on them
+signoff-r11: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar check-flat-timing \
   check-floorplan-routed

@@ -379,10 +379,12 @@ each write of CONTROL makes them search for lock again.
 AM_PERIOD values below 2 act as 2. A new value is taken by each direction at
 the end of its next reset.
 
-The STATUS fields are read in one cycle but are not one snapshot. RX aligned
-(bit 3) is registered from the lane lock bits, so it falls one cycle after
-the first lane lock bit falls, and a read in that cycle shows the port
-aligned with that lane's lock bit already 0.
+All STATUS fields are sampled in the same cycle. RX aligned (bit 3) reads 1
+only while the receive path is aligned and all four lane lock bits (bits 7:4)
+are 1 in that cycle, so a read never shows the port aligned with a lane
+unlocked. Releases 1.0 and 1.1 read bit 3 from the aligned register alone,
+which falls one cycle after the first lane lock bit, so a read in that cycle
+shows the port aligned with that lane's lock bit already 0.
 
 Top registers (target 8)
 ^^^^^^^^^^^^^^^^^^^^^^^^
