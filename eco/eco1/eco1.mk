@@ -147,3 +147,8 @@ eco1-check-floorplan: $(ECO1_PORT)/14_finish.odb scripts/check_floorplan.tcl
 	@LEVEL=fec_port LAYOUT=$< $(ROUTER_RUN) -log $(ECO1_CHECKS)/floorplan_routed.log scripts/check_floorplan.tcl \
 	  > $(ECO1_CHECKS)/floorplan_routed.txt || { grep FAIL $(ECO1_CHECKS)/floorplan_routed.txt; false; }
 	@grep utilization $(ECO1_CHECKS)/floorplan_routed.txt; tail -1 $(ECO1_CHECKS)/floorplan_routed.txt
+
+# picture of the ECO site for the run record
+$(ECO1_PORT)/eco1_site.png: $(ECO1_PORT)/final.def $(ECO1)/site_picture.py
+	python3 $(ECO1)/site_picture.py $< $@ $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(fec_port_MACRO_LEFS)
