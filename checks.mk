@@ -6,13 +6,27 @@ SIGNOFF ?= signoff
   check-scan-fec_port check-scan-crozon_fec check-fails
 
 # the test command of the README
-ci: model-test function-checks ci-flow early-checks check-floorplan-fails check-fails check-xprop check-xbar
+# The stages run side by side, so that the two mutant checks fit in CI's
+# time; each stage still fails the target.
+CI_STAGES := function-checks ci-flow early-checks check-floorplan-fails check-fails check-xprop check-xbar
+ci: model-test
+	$(MAKE) -j 4 THREADS=4 $(CI_STAGES)
 	@echo "ci: all stages passed"
 
 model-test:
 	python3 -m pytest -q model
 
-function-checks:
+# The shipped levels (after ECO 1) with coverage and mutants. Release 1.1's
+# configurations run whole in make signoff-r11 and their function checks in
+# make signoff.
+.PHONY: function-checks function-checks-r11 $(addprefix function-check-,fec_port_eco1 crozon_fec_eco1)
+function-checks: function-check-fec_port_eco1 function-check-crozon_fec_eco1
+function-check-%: eco1-sources
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$* > build/ci/$*.log 2>&1; \
+	  status=$$?; cat build/ci/$*.log; exit $$status
+
+function-checks-r11:
 	$(SIGNOFF) run signoff/fec_port.toml --only lock,design,bench --out build/ci/fec_port
 	$(SIGNOFF) run signoff/crozon_fec.toml --only lock,design,bench,mutants --out build/ci/crozon_fec
 
@@ -169,7 +183,7 @@ check-flat-timing-fails: $(FLAT_INPUTS)
 # the sign-off command on the ECO'd levels (the design as shipped), and the
 # project's own checks on them
 .PHONY: signoff signoff-r11
-signoff: crozon_fec_eco1-signoff eco1-checks
+signoff: crozon_fec_eco1-signoff eco1-checks function-checks-r11
 
 # release 1.1's levels as released, and the own checks on them
 signoff-r11: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar check-flat-timing \

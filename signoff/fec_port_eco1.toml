@@ -111,6 +111,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The check counts no fill, so the fill taken out where the new gates went
+# (build/fec_port_eco1/eco1_changes.txt) needs no except entry.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_added"
 max = 10
