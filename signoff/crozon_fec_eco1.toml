@@ -83,7 +83,7 @@ load_ff = 10
 [frozen]
 start = "build/crozon_fec/final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "ECO 1 changes the partition alone"
 
 [[goal]]
