@@ -1,15 +1,32 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -63,7 +63,7 @@
+@@ -26,6 +26,12 @@
+ port register (port 3 first) and every top register back against the reset
+ values, from the first cycle of ``cfg_in_ready``.
+ 
++Every STATUS response is also checked on its own. Bit 3 (rx aligned) may
++not be set together with bit 1 (rx in reset), nor while any lane lock bit
++(bits 7:4) is 0. Release 1.1 fails the second check in the cycle in which a
++lane lock bit falls, because its bit 3 comes from a register that follows
++the lock bits one cycle late. Release 1.2 (ECO 1) masks bit 3 with them.
++
+ Counters are checked against counts the bench keeps per cycle. A read
+ samples somewhere between its request and its response, and an increment
+ takes up to 24 cycles from the pin to the counter, so a read must fall in
+@@ -63,9 +69,9 @@
  Runs
  ----
  
 -The sign-off list has eleven runs, about 28 s in all in Verilator. The
-+The sign-off list has twelve runs, about 28 s in all in Verilator. The
- survivors of the sign-off mutant check, and why no test at the pins
- catches them, are in ``mutants.rst``.
+-survivors of the sign-off mutant check, and why no test at the pins
+-catches them, are in ``mutants.rst``.
++The sign-off list has twelve runs, about 30 s in all in Verilator, of which
++``status_snapshot`` takes about 3 s. The survivors of the sign-off mutant
++check, and why no test at the pins catches them, are in ``mutants.rst``.
  
-@@ -126,8 +126,16 @@
+ ===  ===================================================================  ===========================================================
+ #    Plusargs                                                             Checks
+@@ -126,8 +132,18 @@
                                                                            read back to back across each loss, and further losses
                                                                            follow until some read has sampled each cycle around a
                                                                            loss. No read may show rx aligned (bit 3) with rx in reset
@@ -24,11 +41,13 @@
 +                                                                          reads one cycle apart show the lane locked and unlocked,
 +                                                                          and losses go on until every lane of every port has been
 +                                                                          read in the first cycle after its lock bit fell. EVENTS
-+                                                                          bit 2 and RX_LOCK_LOST after each loss.
++                                                                          bit 2 and RX_LOCK_LOST after each loss. Then FEC lane 0 on
++                                                                          two lanes of every port: all four lanes lock, but STATUS
++                                                                          bit 3 and ``rs_dec_valid`` stay 0.
  ===  ===================================================================  ===========================================================
  
  Readings of the specification
-@@ -164,10 +172,17 @@
+@@ -164,10 +180,13 @@
    ``rs_dec_valid`` and an aligned port sends on ``rs_dec`` every cycle. No
    STATUS read may therefore show bit 3 with bit 1. In the RTL both are set in
    the cycle after an RX_RESET write, but requests are carried out one at a
@@ -37,10 +56,6 @@
 -  aligned in the cycle in which a lane bit falls, and the document does not
 -  say whether the STATUS fields are sampled together.
 +  time, so no read can sample there.
-+- Since ECO 1 STATUS shows the port aligned only while all four lanes are
-+  locked, so no read may show bit 3 unless bits 7:4 are 1111. Release 1.1
-+  fails this in the cycle in which a lane lock bit falls, because its bit 3
-+  is registered from the lock bits and falls one cycle later.
 +- The receive reset that a lock loss starts, and with it the fall of
 +  ``rs_dec_valid``, comes a fixed number of cycles after the lane lock bit
 +  falls. A read's first response word also comes a fixed number of cycles
@@ -65,7 +80,24 @@
      read_data[r.id] = '0;
 --- a/tb/crozon_fec_tb.sv
 +++ b/tb/crozon_fec_tb.sv
-@@ -1641,6 +1641,163 @@
+@@ -251,13 +251,15 @@
+     end
+   end
+ 
+-  // last fall of rs_dec_valid on each port
++  // last fall and rise of rs_dec_valid on each port
+   longint   dec_fall[PORTS];
++  longint   dec_rise[PORTS];
+   bit [3:0] dec_valid_before;
+ 
+   always @(posedge clk) begin
+     for (int p = 0; p < PORTS; p++) begin
+       if (dec_valid_before[p] && rs_dec_valid[p] !== 1'b1) dec_fall[p] = cycle;
++      if (!dec_valid_before[p] && rs_dec_valid[p] === 1'b1) dec_rise[p] = cycle;
+       dec_valid_before[p] = (rs_dec_valid[p] === 1'b1);
+     end
+   end
+@@ -1641,6 +1643,205 @@
      end
    endtask
  
@@ -73,7 +105,8 @@
 +  // read's response follows its sample cycle, and rs_dec_valid's fall follows
 +  // the first cycle of a lane's lock loss, by fixed numbers of cycles, so
 +  // reads with the same offset from the fall sampled the same cycle of the
-+  // loss. The offsets are kept per port because the read return chain is not.
++  // loss. Offsets are kept per port, since the read return chain adds a cycle
++  // for each port.
 +  localparam int NO_OFFSET = 100000;
 +
 +  int snapshot_aim[PORTS];
@@ -84,6 +117,10 @@
 +
 +  function automatic bit snapshot_found(int p);
 +    return snapshot_lost[p] == snapshot_locked[p] + 1;
++  endfunction
++
++  function automatic string offset_text(int offset);
++    return (offset == NO_OFFSET || offset == -NO_OFFSET) ? "none" : $sformatf("%0d", offset);
 +  endfunction
 +
 +  function automatic bit [3:0] snapshot_lanes_hit(int p);
@@ -158,13 +195,17 @@
 +
 +  // One lane of every port loses its lock per round, the ports a marker
 +  // period apart, until a STATUS read of each port has sampled the first
-+  // cycle after the lock bit fell, for each of its lanes
++  // cycle after the lock bit fell, for each of its lanes. Then every port
++  // gets one FEC lane on two of its lanes.
 +  task automatic test_status_snapshot();
-+    int       rounds;
-+    int       lane[PORTS];
-+    bit       done;
-+    bit [3:0] hit;
-+    longint   limit;
++    int        rounds;
++    int        lane[PORTS];
++    bit        done;
++    bit [3:0]  hit;
++    longint    limit;
++    longint    start;
++    bit [31:0] status;
++    bit [31:0] events;
 +    for (int j = 0; j < LANES; j++) u_channel.delay_bits[j] = 50;
 +    bring_up(2, 16'h0000, 12000);
 +    for (int p = 0; p < PORTS; p++) begin
@@ -211,13 +252,46 @@
 +    for (int p = 0; p < PORTS; p++) begin
 +      hit = snapshot_lanes_hit(p);
 +      if (!snapshot_found(p)) begin
-+        fail($sformatf("port %0d: no STATUS read reached the first cycle of a lock loss in %0d losses (last read locked at offset %0d, first unlocked at %0d)",
-+                       p, rounds, snapshot_locked[p], snapshot_lost[p]));
++        fail($sformatf("port %0d: no STATUS read reached the first cycle of a lock loss in %0d losses (latest offset read locked %s, earliest unlocked %s)",
++                       p, rounds, offset_text(snapshot_locked[p]), offset_text(snapshot_lost[p])));
 +      end else if (hit != 4'hF) begin
 +        fail($sformatf("port %0d: STATUS read in the first cycle of a lock loss on lanes %b only, in %0d losses", p, hit, rounds));
 +      end else if (verbose) begin
 +        note($sformatf("port %0d: STATUS read in the first cycle of a lock loss on every lane, offset %0d", p, snapshot_lost[p]));
 +      end
++    end
++
++    // FEC lane 0 on physical lanes 0 and 1 of every port: all four lanes
++    // lock, but with two lanes of one number the port must never align
++    for (int p = 0; p < PORTS; p++) begin
++      rx_clean[p] = 0;
++      reg_write(p, 0, 32'h2);
++      u_channel.route[4*p + 1] = 4 * p;
++    end
++    start = cycle;
++    limit = cycle + 6000;
++    for (int p = 0; p < PORTS; p++) begin
++      do begin
++        reg_read(p, 2, status);
++      end while (status[7:4] != 4'hF && cycle < limit);
++    end
++    step(3 * 1360 * am_period[0] / 25);
++    for (int p = 0; p < PORTS; p++) begin
++      reg_read(p, 2, status);
++      reg_read(p, 3, events);
++      if (status[15:0] != 16'hE0F4 || events[3:0] != 4'h0 || dec_rise[p] > start) begin
++        fail($sformatf("port %0d with FEC lane 0 on physical lanes 0 and 1: STATUS %h, EVENTS %h, rs_dec_valid %s",
++                       p, status, events, (dec_rise[p] > start) ? "rose" : "stayed 0"));
++      end
++    end
++    for (int p = 0; p < PORTS; p++) begin
++      u_channel.route[4*p + 1] = 4 * p + 1;
++      reg_write(p, 0, 32'h2);
++    end
++    wait_links(3, 12000);
++
++    for (int p = 0; p < PORTS; p++) begin
++      rx_clean[p] = 1;
 +      expect_counter(p, 13, longint'(rounds), "RX_LOCK_LOST");
 +    end
 +    step(300);
@@ -229,7 +303,7 @@
    // Port 0 fed the golden block file, lanes compared with the golden lane file
    task automatic test_golden();
      bit [65:0] blocks[410];
-@@ -1777,6 +1934,7 @@
+@@ -1777,6 +1978,7 @@
        "counters":    test_counters();
        "golden":      test_golden();
        "markers":     test_markers();
