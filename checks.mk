@@ -183,7 +183,13 @@ check-flat-timing-fails: $(FLAT_INPUTS)
 # the sign-off command on the ECO'd levels (the design as shipped), and the
 # project's own checks on them
 .PHONY: signoff signoff-r11
-signoff: crozon_fec_eco1-signoff eco1-checks function-checks-r11
+# Every part runs, partition first, and the target fails at the end if any
+# of them failed.
+signoff:
+	@status=0; \
+	for target in fec_port_eco1-signoff crozon_fec_eco1-signoff eco1-checks function-checks-r11; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
+	done; exit $$status
 
 # release 1.1's levels as released, and the own checks on them
 signoff-r11: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar check-flat-timing \
