@@ -20,6 +20,31 @@ rebuilt these views and gave the same figures at both levels
 (release run R31, ``runs/release_1_0.rst``); its top had the same outline,
 pins and views but 6,517 hold buffers where release 1.1's has 1,508.
 
+Release 1.2 (ECO 1) changes only the partition: four gates mask STATUS bit
+3 with the lane lock bits (``runs/eco1.rst``). The top's layout, its pins and
+its abstract are release 1.1's. Against release 1.1's views, chip
+integration must take again:
+
+======================================= ==================================================
+View                                    Release 1.2 against release 1.1
+======================================= ==================================================
+``crozon_fec.gds``                      changed: each partition holds the four new gates
+                                        and their wires
+``crozon_fec.v``                        changed: the partition's module has the four
+                                        gates; the top's part is the same
+``crozon_fec_*.lib`` (all six)          written again; the arcs agree within 0.06 ps
+                                        where a table keeps its index, and a few tables
+                                        took another slew or load index
+``fec_port_CORNER.spef``                changed: the 13 nets the ECO routed and one
+                                        neighbour
+``crozon_fec.lef``                      equal
+``crozon_fec_CORNER.spef``              equal
+``crozon_fec.MODE.sdc``                 equal
+``reports/``                            written again from the ECO'd macro: the same
+                                        IR drops, and flat hold at FF of +9.1 ps in
+                                        function mode (release 1.1: +8.9 ps)
+======================================= ==================================================
+
 ===================================== ==================================================
 View                                  Use
 ===================================== ==================================================

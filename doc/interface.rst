@@ -465,6 +465,11 @@ A port's receive reset sequence (RX_RESET, or a lock loss after alignment):
 ``pcs_rx_valid`` and ``rs_dec_valid`` fall at once, the receive datapath
 and the PRBS checkers are reset and held for 455 cycles while ``rs_cor``
 beats are ignored, and the lanes are then searched again.
+The hold shows as STATUS bit 1 (rx in reset), which reads 1 for exactly 455
+cycles. After an RX_RESET write, ``rs_dec_valid`` is 0 from the cycle after
+the first in which bit 1 reads 1. After a lock loss it is already 0 in that
+first cycle, so the last ``rs_dec`` beat comes one cycle earlier against
+the hold than after a write.
 
 No reset of one port disturbs the other ports, the top's registers or the
 counters.
