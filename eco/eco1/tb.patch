@@ -20,13 +20,13 @@
 -The sign-off list has eleven runs, about 28 s in all in Verilator. The
 -survivors of the sign-off mutant check, and why no test at the pins
 -catches them, are in ``mutants.rst``.
-+The sign-off list has twelve runs, about 30 s in all in Verilator, of which
-+``status_snapshot`` takes about 3 s. The survivors of the sign-off mutant
++The sign-off list has twelve runs, about 31 s in all in Verilator, of which
++``status_snapshot`` takes about 4 s. The survivors of the sign-off mutant
 +check, and why no test at the pins catches them, are in ``mutants.rst``.
  
  ===  ===================================================================  ===========================================================
  #    Plusargs                                                             Checks
-@@ -126,8 +132,18 @@
+@@ -126,8 +132,24 @@
                                                                            read back to back across each loss, and further losses
                                                                            follow until some read has sampled each cycle around a
                                                                            loss. No read may show rx aligned (bit 3) with rx in reset
@@ -41,13 +41,19 @@
 +                                                                          reads one cycle apart show the lane locked and unlocked,
 +                                                                          and losses go on until every lane of every port has been
 +                                                                          read in the first cycle after its lock bit fell. EVENTS
-+                                                                          bit 2 and RX_LOCK_LOST after each loss. Then FEC lane 0 on
-+                                                                          two lanes of every port: all four lanes lock, but STATUS
-+                                                                          bit 3 and ``rs_dec_valid`` stay 0.
++                                                                          bit 2 and RX_LOCK_LOST after each loss. Then RX_RESET
++                                                                          writes and lock losses on every port, one STATUS read of
++                                                                          each port a reset, moved until reads one cycle apart show
++                                                                          the last cycle of the hold (bit 1) and the first after it.
++                                                                          The read of the last hold cycle must be answered one cycle
++                                                                          further from the last ``rs_dec`` beat after a lock loss
++                                                                          than after a write. Then FEC lane 0 on two lanes of every
++                                                                          port: all four lanes lock, but STATUS bit 3 and
++                                                                          ``rs_dec_valid`` stay 0.
  ===  ===================================================================  ===========================================================
  
  Readings of the specification
-@@ -164,10 +180,13 @@
+@@ -164,10 +186,19 @@
    ``rs_dec_valid`` and an aligned port sends on ``rs_dec`` every cycle. No
    STATUS read may therefore show bit 3 with bit 1. In the RTL both are set in
    the cycle after an RX_RESET write, but requests are carried out one at a
@@ -56,12 +62,18 @@
 -  aligned in the cycle in which a lane bit falls, and the document does not
 -  say whether the STATUS fields are sampled together.
 +  time, so no read can sample there.
-+- The receive reset that a lock loss starts, and with it the fall of
-+  ``rs_dec_valid``, comes a fixed number of cycles after the lane lock bit
-+  falls. A read's first response word also comes a fixed number of cycles
-+  after its sample cycle, one cycle more for each port from 0 to 3. The
-+  ``status_snapshot`` run therefore tells from the time between the two
-+  which cycle of a loss a read sampled.
++- A read's first response word comes a fixed number of cycles after its
++  sample cycle, one cycle more for each port from 0 to 3. The receive reset
++  that a lock loss starts, and with it the fall of ``rs_dec_valid``, comes a
++  fixed number of cycles after the lane lock bit falls. The
++  ``status_snapshot`` run therefore tells from the time between a read's
++  response and the fall which cycle of a loss or of a hold the read sampled.
++- STATUS bit 1 reads 1 for exactly 455 cycles after an RX_RESET write and
++  after a lock loss alike. ``rs_dec_valid`` is already 0 in the first of
++  them after a lock loss and only from the second after a write, so the read
++  that samples the last cycle of the hold is answered one cycle further from
++  the last ``rs_dec`` beat after a lock loss. The end of the hold is used
++  because no read can sample its first cycle after a write (see above).
  - The four cycles of a register write are counted from the data word of a
    request that does not queue behind others. A CONTROL write queued behind
    three other writes was seen to reset its port later than that, so the
@@ -97,7 +109,7 @@
        dec_valid_before[p] = (rs_dec_valid[p] === 1'b1);
      end
    end
-@@ -1641,6 +1643,205 @@
+@@ -1641,6 +1643,387 @@
      end
    endtask
  
@@ -127,7 +139,7 @@
 +    bit [3:0] hit;
 +    hit = '0;
 +    if (!snapshot_found(p)) return hit;
-+    foreach (snapshot_offsets[p][i]) begin
++    for (int i = 0; i < snapshot_offsets[p].size(); i++) begin
 +      if (snapshot_offsets[p][i] == snapshot_lost[p]) hit[snapshot_lanes[p][i]] = 1'b1;
 +    end
 +    return hit;
@@ -193,6 +205,185 @@
 +    snapshot_aim[p] += target - offset;
 +  endtask
 +
++  // STATUS reads placed against the end of the receive hold by the fall of
++  // rs_dec_valid, after RX_RESET writes (cause 0) and lock losses (cause 1).
++  // The hold lasts 455 cycles for both causes, so the read that samples its
++  // last cycle lies one cycle further from the last rs_dec beat after a lock
++  // loss, where rs_dec_valid is already 0 in the first cycle of the hold.
++  localparam int HOLD_WRITE = 0;
++  localparam int HOLD_LOCK = 1;
++  localparam int HOLD_TRIES = 10;
++
++  int hold_aim[PORTS][2];
++  int hold_set[PORTS][2];
++  int hold_clear[PORTS][2];
++
++  function automatic bit hold_found(int p, int cause);
++    return hold_clear[p][cause] == hold_set[p][cause] + 1;
++  endfunction
++
++  function automatic bit hold_pending(int cause);
++    for (int p = 0; p < PORTS; p++) begin
++      if (!hold_found(p, cause)) return 1;
++    end
++    return 0;
++  endfunction
++
++  // One STATUS read of port p, issued hold_aim cycles after the anchor (the
++  // RX_RESET write, or the third missed marker leaving pma_tx)
++  task automatic hold_read(int p, int cause, longint anchor);
++    string     what;
++    int        id;
++    int        offset;
++    int        target;
++    bit [31:0] status;
++    what = (cause == HOLD_WRITE) ? "RX_RESET write" : "lock loss";
++    if (cycle > anchor + longint'(hold_aim[p][cause])) begin
++      fail($sformatf("port %0d %s: STATUS read due %0d cycles after it, already %0d",
++                     p, what, hold_aim[p][cause], cycle - anchor));
++      return;
++    end
++    while (cycle < anchor + longint'(hold_aim[p][cause])) step(1);
++    id = u_cfg.submit(0, p, 2, '0);
++    u_cfg.wait_done(id);
++    if (dec_fall[p] < anchor || dec_fall[p] > anchor + 40) begin
++      fail($sformatf("port %0d %s: rs_dec_valid was not 1 up to the receive reset (last fall at cycle %0d, reset at %0d)",
++                     p, what, dec_fall[p], anchor));
++      return;
++    end
++
++    status = u_cfg.read_data[id][31:0];
++    offset = int'(u_cfg.time_response[id] - dec_fall[p]);
++    if (offset < int'(RX_HOLD) - 40 || offset > int'(RX_HOLD) + 60) begin
++      fail($sformatf("port %0d %s: STATUS read answered %0d cycles after the fall of rs_dec_valid, away from the end of the hold",
++                     p, what, offset));
++      return;
++    end
++    if (status[1]) begin
++      if (offset > hold_set[p][cause]) hold_set[p][cause] = offset;
++    end else begin
++      if (offset < hold_clear[p][cause]) hold_clear[p][cause] = offset;
++    end
++    if (hold_set[p][cause] >= hold_clear[p][cause]) begin
++      fail($sformatf("port %0d %s: STATUS bit 1 reads 1 at %0d cycles from the fall of rs_dec_valid and 0 at %0d",
++                     p, what, hold_set[p][cause], hold_clear[p][cause]));
++    end
++    if (verbose) begin
++      note($sformatf("port %0d %s: STATUS %h issued %0d cycles after it, response %0d cycles from the fall of rs_dec_valid",
++                     p, what, status, hold_aim[p][cause], offset));
++    end
++
++    // halve the gap once both sides are seen, else step one cycle
++    if (hold_set[p][cause] != -NO_OFFSET && hold_clear[p][cause] != NO_OFFSET) begin
++      target = (hold_set[p][cause] + hold_clear[p][cause] + 1) / 2;
++    end else if (hold_set[p][cause] != -NO_OFFSET) begin
++      target = hold_set[p][cause] + 1;
++    end else begin
++      target = hold_clear[p][cause] - 1;
++    end
++    hold_aim[p][cause] += target - offset;
++  endtask
++
++  // RX_RESET writes and lock losses on every port until reads one cycle
++  // apart show the last cycle of the hold and the first after it, for both
++  // causes. Returns the lock losses per port.
++  task automatic check_hold_end(output int losses[PORTS]);
++    int        tries;
++    int        lane;
++    int        distance[2];
++    longint    start;
++    longint    limit;
++    longint    marker;
++    longint    written[PORTS];
++    for (int p = 0; p < PORTS; p++) begin
++      losses[p] = 0;
++      hold_aim[p][HOLD_WRITE] = int'(RX_HOLD) - 1;
++      hold_aim[p][HOLD_LOCK] = snapshot_aim[p] + int'(RX_HOLD) + 1;
++      for (int c = 0; c < 2; c++) begin
++        hold_set[p][c] = -NO_OFFSET;
++        hold_clear[p][c] = NO_OFFSET;
++      end
++    end
++
++    for (tries = 0; tries < HOLD_TRIES && (hold_pending(HOLD_WRITE) || hold_pending(HOLD_LOCK)); tries++) begin
++      // RX_RESET writes 64 cycles apart
++      if (hold_pending(HOLD_WRITE)) begin
++        start = cycle;
++        for (int p = 0; p < PORTS; p++) begin
++          if (hold_found(p, HOLD_WRITE)) continue;
++          while (cycle < start + 64 * p) step(1);
++          rx_clean[p] = 0;
++          dec_fall[p] = 0;
++          reg_write(p, 0, 32'h2);
++          written[p] = rx_reset_write[p];
++        end
++        for (int p = 0; p < PORTS; p++) begin
++          if (!hold_found(p, HOLD_WRITE)) hold_read(p, HOLD_WRITE, written[p]);
++        end
++        wait_links(3, 12000);
++        for (int p = 0; p < PORTS; p++) begin
++          reg_write(p, 3, 32'hF);
++          rx_clean[p] = 1;
++        end
++      end
++
++      // lock losses a marker period apart
++      if (hold_pending(HOLD_LOCK)) begin
++        for (int p = 0; p < PORTS; p++) begin
++          if (hold_found(p, HOLD_LOCK)) continue;
++          lane = 4 * p + (tries + p) % 4;
++          rx_clean[p] = 0;
++          dec_fall[p] = 0;
++          u_channel.marker_cycles[lane].delete();
++          u_channel.spoil_plan[lane].delete();
++          for (int i = 0; i < p; i++) u_channel.spoil_plan[lane].push_back(0);
++          for (int i = 0; i < 3; i++) u_channel.spoil_plan[lane].push_back(1);
++          losses[p]++;
++        end
++        for (int p = 0; p < PORTS; p++) begin
++          if (hold_found(p, HOLD_LOCK)) continue;
++          lane = 4 * p + (tries + p) % 4;
++          limit = cycle + 3000;
++          while (u_channel.marker_cycles[lane].size() <= p + 2 && cycle < limit) step(1);
++          if (u_channel.marker_cycles[lane].size() <= p + 2) begin
++            fail($sformatf("port %0d lane %0d: marker %0d never passed the channel", p, lane % 4, p + 2));
++            continue;
++          end
++          marker = u_channel.marker_cycles[lane][p + 2];
++          hold_read(p, HOLD_LOCK, marker);
++        end
++        limit = cycle + 3000;
++        while (!spoil_plans_done() && cycle < limit) step(10);
++        wait_links(3, 12000);
++        for (int p = 0; p < PORTS; p++) begin
++          if (losses[p] == 0 || rx_clean[p]) continue;
++          expect_reg(p, 3, 32'hF, 32'h4, $sformatf("port %0d EVENTS after lock loss %0d of the hold check", p, losses[p]));
++          reg_write(p, 3, 32'hF);
++          rx_clean[p] = 1;
++        end
++      end
++    end
++
++    for (int p = 0; p < PORTS; p++) begin
++      for (int c = 0; c < 2; c++) begin
++        if (!hold_found(p, c)) begin
++          fail($sformatf("port %0d: no two STATUS reads one cycle apart across the end of the hold after an %s in %0d tries (latest offset read in reset %s, earliest out of it %s)",
++                         p, (c == HOLD_WRITE) ? "RX_RESET write" : "lock loss", tries,
++                         offset_text(hold_set[p][c]), offset_text(hold_clear[p][c])));
++        end
++        distance[c] = hold_set[p][c] + 1;
++      end
++      if (!hold_found(p, HOLD_WRITE) || !hold_found(p, HOLD_LOCK)) continue;
++      if (distance[HOLD_LOCK] != distance[HOLD_WRITE] + 1) begin
++        fail($sformatf("port %0d: the read of the last hold cycle is answered %0d cycles after the last rs_dec_valid cycle after a lock loss and %0d after an RX_RESET write, expected one more after a lock loss",
++                       p, distance[HOLD_LOCK], distance[HOLD_WRITE]));
++      end else if (verbose) begin
++        note($sformatf("port %0d: last hold cycle read %0d cycles after the last rs_dec beat after a lock loss, %0d after a write, in %0d tries",
++                       p, distance[HOLD_LOCK], distance[HOLD_WRITE], tries));
++      end
++    end
++  endtask
++
 +  // One lane of every port loses its lock per round, the ports a marker
 +  // period apart, until a STATUS read of each port has sampled the first
 +  // cycle after the lock bit fell, for each of its lanes. Then every port
@@ -200,6 +391,7 @@
 +  task automatic test_status_snapshot();
 +    int        rounds;
 +    int        lane[PORTS];
++    int        hold_losses[PORTS];
 +    bit        done;
 +    bit [3:0]  hit;
 +    longint    limit;
@@ -261,6 +453,8 @@
 +      end
 +    end
 +
++    check_hold_end(hold_losses);
++
 +    // FEC lane 0 on physical lanes 0 and 1 of every port: all four lanes
 +    // lock, but with two lanes of one number the port must never align
 +    for (int p = 0; p < PORTS; p++) begin
@@ -292,7 +486,7 @@
 +
 +    for (int p = 0; p < PORTS; p++) begin
 +      rx_clean[p] = 1;
-+      expect_counter(p, 13, longint'(rounds), "RX_LOCK_LOST");
++      expect_counter(p, 13, longint'(rounds) + longint'(hold_losses[p]), "RX_LOCK_LOST");
 +    end
 +    step(300);
 +    for (int p = 0; p < PORTS; p++) begin
@@ -303,7 +497,7 @@
    // Port 0 fed the golden block file, lanes compared with the golden lane file
    task automatic test_golden();
      bit [65:0] blocks[410];
-@@ -1777,6 +1978,7 @@
+@@ -1777,6 +2160,7 @@
        "counters":    test_counters();
        "golden":      test_golden();
        "markers":     test_markers();
