@@ -58,6 +58,10 @@ R36   ``b28430f``  fec_port    release, sign-off      +70.8    0        +14.5   
 R36   ``b28430f``  crozon_fec  release, sign-off      +64.6    0        +13.3     0        0     4,114 cells   29,307   ``release_1_1.rst``
 R37   ``7a0e0df``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,592   ``release_1_1.rst``
 R37   ``7a0e0df``  crozon_fec  release, sign-off      +64.6    0        +13.3     0        0     4,114 cells   29,307   ``release_1_1.rst``
+R38a  -            fec_port    ECO 1, flow only       +65.3    0        +14.1     0        0     -             42,596   ``eco1.rst``
+R38b  -            fec_port    ECO 1, flow only       +65.4    0        +14.1     0        0     -             42,596   ``eco1.rst``
+R39   ``320de97``  fec_port    ECO 1, sign-off        +70.8    0        +14.5     0        0     6,479 cells   42,596   ``eco1.rst``
+R39   ``320de97``  crozon_fec  ECO 1, sign-off        +64.6    0        +13.3     0        0     4,114 cells   29,307   ``eco1.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -105,6 +109,13 @@ signoff handoff power-split SIGNOFF_FLAGS=--release`` in a fresh clone of
 same command at ``7a0e0df`` (release 1.1's flow and design) in an empty
 build folder on a replaced machine, in 36 min 49 s: the same figures,
 but for the partition's mutant count (mutant 19 proved equivalent).
+
+R38a and R38b are ECO 1 on release 1.1's routed partition (flow timing
+from the ECO's own extraction): R38a put five nets on M6 in the band and
+failed the floorplan check, and R38b, with the release's routing blockages
+restored, passed it. R39 is the sign-off of both ECO'd levels with
+``--record`` (``eco1.rst``). ``eco1_site.png`` is the ECO site, drawn from
+R39's DEF by ``eco/eco1/site_picture.py``.
 
 ``crozon_fec_routed.png`` is R35's routed top and ``fec_port_routed.png``
 R24's routed partition, both drawn by ``make pictures``.

@@ -13,6 +13,20 @@ crozon_fec,setup_slack_ns,0.064594
 crozon_fec,synth_cells,20888
 crozon_fec,timed_endpoints,27415
 crozon_fec,wire_length_um,402156
+crozon_fec_eco1,bench_pcs_blocks_per_kcycle,1470.6
+crozon_fec_eco1,cell_area_um2,4114.46
+crozon_fec_eco1,core_area_um2,107051
+crozon_fec_eco1,die_area_um2,108543
+crozon_fec_eco1,excepted_endpoints,4
+crozon_fec_eco1,exceptions,8
+crozon_fec_eco1,hold_slack_ns,0.013263
+crozon_fec_eco1,max_delays_ns,0.5
+crozon_fec_eco1,period_ns,0.941
+crozon_fec_eco1,power_mw,391.628
+crozon_fec_eco1,setup_slack_ns,0.064552
+crozon_fec_eco1,synth_cells,20888
+crozon_fec_eco1,timed_endpoints,27415
+crozon_fec_eco1,wire_length_um,402156
 fec_port,bench_pcs_blocks_per_kcycle,1470.6
 fec_port,cell_area_um2,6478.55
 fec_port,core_area_um2,18270.5
@@ -26,3 +40,16 @@ fec_port,setup_slack_ns,0.070796
 fec_port,synth_cells,37131
 fec_port,timed_endpoints,35853
 fec_port,wire_length_um,295917
+fec_port_eco1,bench_pcs_blocks_per_kcycle,1470.6
+fec_port_eco1,cell_area_um2,6479.06
+fec_port_eco1,core_area_um2,18270.5
+fec_port_eco1,die_area_um2,18895.7
+fec_port_eco1,excepted_endpoints,0
+fec_port_eco1,exceptions,2
+fec_port_eco1,hold_slack_ns,0.014505
+fec_port_eco1,period_ns,0.941
+fec_port_eco1,power_mw,89.9039
+fec_port_eco1,setup_slack_ns,0.070757
+fec_port_eco1,synth_cells,37044
+fec_port_eco1,timed_endpoints,35853
+fec_port_eco1,wire_length_um,296067

@@ -27,7 +27,7 @@ import re
 import sys
 
 CHECK = re.compile(r"^(PASS|FAIL|N/A|OPEN|SKIP)\s+(\S+)\s+(.*)$")
-VERDICT = re.compile(r"^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR) (\S+?):")
+VERDICT = re.compile(r"^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR) (\S+?)(?: \([^)]*\))?:")
 
 
 SLACK = re.compile(r"^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)")
