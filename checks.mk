@@ -19,9 +19,10 @@ model-test:
 # The shipped levels (after ECO 1) with coverage and mutants. Release 1.1's
 # configurations run whole in make signoff-r11 and their function checks in
 # make signoff.
-.PHONY: function-checks function-checks-r11 $(addprefix function-check-,fec_port_eco1 crozon_fec_eco1)
-function-checks: function-check-fec_port_eco1 function-check-crozon_fec_eco1
-function-check-%: eco1-sources
+FUNCTION_CHECKS := $(addprefix function-check-,fec_port_eco1 crozon_fec_eco1)
+.PHONY: function-checks function-checks-r11 $(FUNCTION_CHECKS)
+function-checks: $(FUNCTION_CHECKS)
+$(FUNCTION_CHECKS): function-check-%: eco1-sources
 	@mkdir -p build/ci
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$* > build/ci/$*.log 2>&1; \
 	  status=$$?; cat build/ci/$*.log; exit $$status
