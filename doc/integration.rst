@@ -22,7 +22,9 @@ pins and views but 6,517 hold buffers where release 1.1's has 1,508.
 
 Release 1.2 (ECO 1) changes only the partition: four gates mask STATUS bit
 3 with the lane lock bits (``runs/eco1.rst``). The top's layout, its pins and
-its abstract are release 1.1's. Against release 1.1's views, chip
+its abstract are release 1.1's, and release 1.2's sign-off runs (R39, and
+the release run R40 at ``c95c5ea``) read release 1.1's figures within 0.1
+ps, so the figures below stand for both. Against release 1.1's views, chip
 integration must take again:
 
 ======================================= ==================================================

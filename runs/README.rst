@@ -62,6 +62,9 @@ R38a  -            fec_port    ECO 1, flow only       +65.3    0        +14.1   
 R38b  -            fec_port    ECO 1, flow only       +65.4    0        +14.1     0        0     -             42,596   ``eco1.rst``
 R39   ``320de97``  fec_port    ECO 1, sign-off        +70.8    0        +14.5     0        0     6,479 cells   42,596   ``eco1.rst``
 R39   ``320de97``  crozon_fec  ECO 1, sign-off        +64.6    0        +13.3     0        0     4,114 cells   29,307   ``eco1.rst``
+R40a  ``c95c5ea``  fec_port    release, out of memory -        -        -         0        0     -             42,596   ``eco1.rst``
+R40   ``c95c5ea``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,596   ``eco1.rst``
+R40   ``c95c5ea``  crozon_fec  release, sign-off      +64.6    0        +13.3     0        0     4,114 cells   29,307   ``eco1.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -114,7 +117,10 @@ R38a and R38b are ECO 1 on release 1.1's routed partition (flow timing
 from the ECO's own extraction): R38a put five nets on M6 in the band and
 failed the floorplan check, and R38b, with the release's routing blockages
 restored, passed it. R39 is the sign-off of both ECO'd levels with
-``--record`` (``eco1.rst``). ``eco1_site.png`` is the ECO site, drawn from
+``--record`` (``eco1.rst``). R40 is release 1.2's release run (``make
+THREADS=8 signoff handoff power-split SIGNOFF_FLAGS=--release`` at
+``c95c5ea``), which passed at both levels in 1 h 9 min 18 s; R40a, the
+same command beside CI, ran out of memory in the partition's rtl check. ``eco1_site.png`` is the ECO site, drawn from
 R39's DEF by ``eco/eco1/site_picture.py``.
 
 ``crozon_fec_routed.png`` is R35's routed top and ``fec_port_routed.png``

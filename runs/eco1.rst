@@ -16,6 +16,9 @@ The change
 
 ``eco/eco1/port_regs.patch`` reads STATUS bit 3 as
 ``rx_aligned & (&rx_lane_locked)``. Nothing else in the RTL changes. The
+interface document (Port registers) describes release 1.2's STATUS and
+the lag of 1.0 and 1.1. The reference model (``model/``) does not cover
+STATUS, so it is unchanged. The
 patched RTL through the release's synthesis script gave 37,044 cells
 (release 1.1: 37,131; the 87 cells are synthesis's own variation, and the
 layout is proved equal to this netlist, not rebuilt from it).
@@ -96,7 +99,11 @@ its D cone                      18 gates; the aligned QN enters it at
 =============================== ================================================
 
 Four RVT gates compute ``~(aligned & state1 & ~state0)`` over the four lanes
-in the QN's polarity, and ``_38602_/B1`` moves to their output. Each went
+in the QN's polarity, and ``_38602_/B1`` moves to their output. Four is the
+fewest with the cells that the flow allows: the mask has nine inputs (the
+aligned QN and both state QNs of each lane, a lane being locked in state 2,
+so one of each pair enters inverted), and the kit's wider NAND and NOR
+gates are the fractional-drive cells that the platform bars. Each went
 into the RVT fill nearest its load; 19 fill cells (FILLER_ASAP7_75t_R) were
 taken out where they went, and no other cell was moved, resized or removed.
 
@@ -132,6 +139,10 @@ for the ECO's routing and takes them away after, and the check passes.
 The new paths at the slow corner, from the ECO's own timing: setup +562.3
 ps (lane 1 ``state[0]`` through ``u_eco1_state0_clear`` to
 ``rsp_data[3]``), hold +67.7 ps (from the aligned register).
+
+The partition's views are written from the ECO'd database by the release's
+own script, one corner a session (SS, TT, FF), each Liberty holding the
+function and the shift arcs. The LEF came out equal to release 1.1's.
 
 The frozen check
 ----------------
@@ -174,6 +185,46 @@ used the bench before the hold-end check, and wrote both levels' figures to
 
 Excerpts: ``signoff_excerpts/R39_fec_port_eco1.txt`` and
 ``R39_crozon_fec_eco1.txt``.
+
+Release 1.2
+-----------
+
+CI (``env HOME= .ci/run`` in a fresh clone) passed on ``c95c5ea`` in 16
+min 3 s: both ECO'd levels' lock, design, bench, coverage and mutant checks
+(partition 26 of 30 and 17 of 20, top 26 of 30 and 18 of 20) side by side
+with the flow stages. The top's mutant check could not try its survivors
+for equivalence there, because its prover was killed for memory (yosys
+exit -9), as the first release run was going on beside it.
+
+That first release run, R40a, at the same commit, ran out of memory beside
+CI: the partition's rtl check failed with ``read_slang: yosys exited with
+-9`` after 310 s, with its other 29 checks passed, so it was stopped and
+started again alone.
+
+R40, the release run, ran ``make THREADS=8 signoff handoff power-split
+SIGNOFF_FLAGS=--release`` in a fresh clone of ``c95c5ea`` with an empty
+build folder, alone on the machine, in 1 h 9 min 18 s (exit 0). It rebuilt release 1.1's
+databases, applied ECO 1 and said ``SIGNOFF PASS`` with the release bars at
+both levels:
+
+- ``SIGNOFF PASS fec_port_eco1: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults``: frozen 6 of 6, goals 7 of 7, mutants 26 of 30
+  and 17 of 20, rtl and equiv against the patched RTL, and the record check
+  15 of 15 equal to R39's rows.
+- ``SIGNOFF PASS crozon_fec_eco1: 31 passed; not applicable: antenna,
+  rebuilt, faults``: frozen 26 of 26, goals 6 of 6, levels 1 of 1 (the
+  partition's run passed on the same GDS and RTL), mutants 26 of 30 and 18
+  of 20, record 16 of 16.
+
+Its figures and worst paths are R39's (``signoff_excerpts/R40_*.txt``), and
+the own checks on the ECO'd macro gave the figures in the table above.
+Release 1.1's function checks (lock, design and bench of both levels, the
+top's mutants 26 of 30 and 18 of 20) passed in the same run, and the
+hand-off views and the power split were built from the ECO'd macro: the
+split reads 390.8 mW with the memories as sign-off counts them and 198.3 mW
+at the specification's memory figures, and 45.9 mW in shift, as in release
+1.1. Its hand-off views equal those compared with release 1.1 above, the
+GDS apart from its stream's time stamps.
 
 Sign-off figures, release 1.1 (R37) against release 1.2 (R39):
 
