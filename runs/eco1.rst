@@ -194,7 +194,8 @@ min 3 s: both ECO'd levels' lock, design, bench, coverage and mutant checks
 (partition 26 of 30 and 17 of 20, top 26 of 30 and 18 of 20) side by side
 with the flow stages. The top's mutant check could not try its survivors
 for equivalence there, because its prover was killed for memory (yosys
-exit -9), as the first release run was going on beside it.
+exit -9), as the first release run was going on beside it. CI passed again,
+alone, on the record commit ``c278b4b`` in 19 min 6 s.
 
 That first release run, R40a, at the same commit, ran out of memory beside
 CI: the partition's rtl check failed with ``read_slang: yosys exited with
