@@ -32,11 +32,9 @@ help:
 	@echo "make LEVEL-route                          clock tree, global and detailed route"
 	@echo "make LEVEL-gds                            fill, final DEF and netlist, and the merged GDS"
 	@echo "make views                                the routed partition's views, which the top reads"
-	@echo "make handoff                              the shipped macro's views, IR maps and hold reports (after ECO 1)"
-	@echo "make LEVEL-signoff                        the whole sign-off run of a release 1.1 level (SIGNOFF_FLAGS=--release for a release)"
-	@echo "make LEVEL_eco1-signoff                   the whole sign-off run of an ECO'd level"
-	@echo "make signoff                              every level from the RTL, ECO 1, sign-off of the ECO'd levels and the own checks"
-	@echo "make signoff-r11                          release 1.1's levels signed off as released, with the own checks on them"
+	@echo "make handoff                              the routed macro's views, IR maps and hold reports"
+	@echo "make LEVEL-signoff                        the whole sign-off run of the level (SIGNOFF_FLAGS=--release for a release)"
+	@echo "make signoff                              every level from the RTL, sign-off of both and the own checks"
 	@echo "make LEVEL-early                          early sign-off of the level's constraints on its placement"
 	@echo "make ci-flow                              the partition to global placement, checks and equivalence"
 	@echo "make check-floorplan-fails                the floorplan check on a faulty layout"
@@ -127,46 +125,42 @@ build/fec_port/views/fec_port_%.lib: build/fec_port/14_finish.odb flow/views.tcl
 	@mkdir -p $(@D)
 	LEVEL=fec_port CORNER=$* $(ROUTER_RUN) -log build/fec_port/views/views_$*.log flow/views.tcl > /dev/null || (tail -20 build/fec_port/views/views_$*.log; false)
 
-include eco/eco1/eco1.mk
-
-# Hand-off views of the routed macro as shipped (release 1.2: release 1.1's
-# top on the partition after ECO 1), one kind or corner a session, with its
-# IR maps and hold reports in both modes. The top's scripts run in the ECO's
-# root folder (eco/eco1/eco1.mk), where build/fec_port is the ECO'd partition.
+# hand-off views of the routed macro, one kind or corner a session, with its
+# IR maps and hold reports in both modes
 HANDOFF := build/handoff
 HANDOFF_VIEWS := $(HANDOFF)/crozon_fec.gds $(HANDOFF)/crozon_fec.lef $(HANDOFF)/crozon_fec.v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/crozon_fec_$(corner).lib $(HANDOFF)/crozon_fec_shift_$(corner).lib \
     $(HANDOFF)/fec_port_$(corner).spef) \
   $(foreach mode,func shift,$(HANDOFF)/crozon_fec.$(mode).sdc)
-handoff: $(HANDOFF_VIEWS) eco1-ir-check eco1-check-flat-timing
+handoff: $(HANDOFF_VIEWS) ir-check check-flat-timing
 	@mkdir -p $(HANDOFF)/reports
 	@for mode in func shift; do \
-	  cp $(ECO1_CHECKS)/flat_timing_$${mode}_fast.txt $(HANDOFF)/reports/crozon_fec_hold_$$mode.txt; \
+	  cp build/checks/flat_timing_$${mode}_fast.txt $(HANDOFF)/reports/crozon_fec_hold_$$mode.txt; \
 	  for rail in VDD:0.7 VSS:0; do \
-	    python3 scripts/ir_map.py $(ECO1_TOP)/ir/$${rail%:*}.$$mode.voltage.csv $${rail#*:} \
-	      $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(ECO1_TOP)/final.def) \
+	    python3 scripts/ir_map.py build/crozon_fec/ir/$${rail%:*}.$$mode.voltage.csv $${rail#*:} \
+	      $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' build/crozon_fec/final.def) \
 	      $(HANDOFF)/reports/crozon_fec_ir_$${rail%:*}_$$mode.png || exit 1; \
 	  done; \
 	done | tee $(HANDOFF)/reports/ir_maps.txt
-	@cp $(ECO1_TOP)/ir_func.txt $(ECO1_TOP)/ir_shift.txt $(HANDOFF)/reports/
+	@cp build/crozon_fec/ir_func.txt build/crozon_fec/ir_shift.txt $(HANDOFF)/reports/
 	@ls $(HANDOFF) $(HANDOFF)/reports
-$(HANDOFF)/crozon_fec.gds: $(ECO1_TOP)/final.gds
+$(HANDOFF)/crozon_fec.gds: build/crozon_fec/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/crozon_fec.lef $(HANDOFF)/crozon_fec.v &: $(ECO1_ROOT)/ready flow/handoff.tcl
+$(HANDOFF)/crozon_fec.lef $(HANDOFF)/crozon_fec.v &: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl
 	@mkdir -p $(@D)
-	cd $(ECO1_ROOT) && VIEW=abstract $(ROUTER_RUN) -log build/handoff/abstract.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/abstract.log; false)
-$(HANDOFF)/crozon_fec_%.lib: $(ECO1_ROOT)/ready flow/handoff.tcl constraints/crozon_fec.func.sdc
+	VIEW=abstract $(ROUTER_RUN) -log $(HANDOFF)/abstract.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/abstract.log; false)
+$(HANDOFF)/crozon_fec_%.lib: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl constraints/crozon_fec.func.sdc
 	@mkdir -p $(@D)
-	cd $(ECO1_ROOT) && VIEW=timing CORNER=$* $(ROUTER_RUN) -log build/handoff/timing_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/timing_$*.log; false)
-$(HANDOFF)/crozon_fec_shift_%.lib: $(ECO1_ROOT)/ready flow/handoff.tcl constraints/crozon_fec.shift.sdc
+	VIEW=timing CORNER=$* $(ROUTER_RUN) -log $(HANDOFF)/timing_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/timing_$*.log; false)
+$(HANDOFF)/crozon_fec_shift_%.lib: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl constraints/crozon_fec.shift.sdc
 	@mkdir -p $(@D)
-	cd $(ECO1_ROOT) && VIEW=timing MODE=shift CORNER=$* $(ROUTER_RUN) -log build/handoff/timing_shift_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/timing_shift_$*.log; false)
-$(HANDOFF)/crozon_fec.%.sdc: $(ECO1_ROOT)/ready flow/handoff.tcl constraints/crozon_fec.%.sdc
+	VIEW=timing MODE=shift CORNER=$* $(ROUTER_RUN) -log $(HANDOFF)/timing_shift_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/timing_shift_$*.log; false)
+$(HANDOFF)/crozon_fec.%.sdc: build/crozon_fec/14_finish.odb $(PARTITION_VIEWS) flow/handoff.tcl constraints/crozon_fec.%.sdc
 	@mkdir -p $(@D)
-	cd $(ECO1_ROOT) && VIEW=constraints MODE=$* $(ROUTER_RUN) -log build/handoff/constraints_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/constraints_$*.log; false)
-$(HANDOFF)/fec_port_%.spef: $(ECO1_PORT)/views/fec_port_%.lib
-	cp $(ECO1_PORT)/views/fec_port_$*.spef $@
+	VIEW=constraints MODE=$* $(ROUTER_RUN) -log $(HANDOFF)/constraints_$*.log flow/handoff.tcl > /dev/null || (tail -20 $(HANDOFF)/constraints_$*.log; false)
+$(HANDOFF)/fec_port_%.spef: build/fec_port/views/fec_port_%.lib
+	cp build/fec_port/views/fec_port_$*.spef $@
 
 # The top places each partition from its routed views.
 build/crozon_fec/2_floorplan.odb: $(PARTITION_VIEWS)

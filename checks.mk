@@ -16,20 +16,14 @@ ci: model-test
 model-test:
 	python3 -m pytest -q model
 
-# The shipped levels (after ECO 1) with coverage and mutants. Release 1.1's
-# configurations run whole in make signoff-r11 and their function checks in
-# make signoff.
-FUNCTION_CHECKS := $(addprefix function-check-,fec_port_eco1 crozon_fec_eco1)
-.PHONY: function-checks function-checks-r11 $(FUNCTION_CHECKS)
+# Both levels' lock, design, bench, coverage and mutants, side by side
+FUNCTION_CHECKS := $(addprefix function-check-,fec_port crozon_fec)
+.PHONY: function-checks $(FUNCTION_CHECKS)
 function-checks: $(FUNCTION_CHECKS)
-$(FUNCTION_CHECKS): function-check-%: eco1-sources
+$(FUNCTION_CHECKS): function-check-%:
 	@mkdir -p build/ci
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$* > build/ci/$*.log 2>&1; \
 	  status=$$?; cat build/ci/$*.log; exit $$status
-
-function-checks-r11:
-	$(SIGNOFF) run signoff/fec_port.toml --only lock,design,bench --out build/ci/fec_port
-	$(SIGNOFF) run signoff/crozon_fec.toml --only lock,design,bench,mutants --out build/ci/crozon_fec
 
 # The partition on its stitched global placement, the top on its netlist
 early-checks: build/fec_port/8_scan_stitch.odb build/crozon_fec/synth.v
@@ -123,15 +117,15 @@ ir-check-fails: build/crozon_fec/bumps.csv
 	  echo "IR check passed a top fed at one corner"; false; \
 	fi
 
-# The shipped macro's function-mode power split into logic, clock tree and
-# memories, with the memories as the sign-off counts them and at the
-# specification's figures, from both ECO'd levels' sign-off runs, and the
-# shift power of the own IR check. Run after make signoff.
+# The macro's function-mode power split into logic, clock tree and memories,
+# with the memories as the sign-off counts them and at the specification's
+# figures, from both levels' sign-off runs, and the shift power of the own IR
+# check. Run after make signoff.
 .PHONY: power-split
 power-split:
 	@mkdir -p build/checks
-	python3 scripts/power_split.py build/signoff/fec_port_eco1_full/power/instances.tsv \
-	  build/signoff/crozon_fec_eco1_full/power/instances.tsv build/fec_port_eco1/ir_shift.txt build/crozon_fec_eco1/ir_shift.txt \
+	python3 scripts/power_split.py build/signoff/fec_port_full/power/instances.tsv \
+	  build/signoff/crozon_fec_full/power/instances.tsv build/fec_port/ir_shift.txt build/crozon_fec/ir_shift.txt \
 	  | tee build/checks/power_split.txt
 
 # flat timing of the macro, with the partition's routed netlist and SPEF in
@@ -180,18 +174,14 @@ check-flat-timing-fails: $(FLAT_INPUTS)
 	  || { grep -E "^(PASS|FAIL)" build/checks/flat_timing_clock_only.txt; exit 1; }
 	@echo "flat timing check failed on u_port2 with tests/cases/flat_port_clock_only.spef as it should"
 
-# Every level from the RTL to GDS, ECO 1 on release 1.1's routed partition,
-# the sign-off command on the ECO'd levels (the design as shipped), and the
-# project's own checks on them
-.PHONY: signoff signoff-r11
-# Every part runs, partition first, and the target fails at the end if any
-# of them failed.
+# Every level from the RTL to GDS, the sign-off command on each, and the
+# project's own checks on the results. Every part runs, partition first
+# (the top's levels check reads its run), and the target fails at the end if
+# any of them failed.
+.PHONY: signoff
 signoff:
 	@status=0; \
-	for target in fec_port_eco1-signoff crozon_fec_eco1-signoff eco1-checks function-checks-r11; do \
+	for target in fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar \
+	  check-flat-timing check-floorplan-routed; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
 	done; exit $$status
-
-# release 1.1's levels as released, and the own checks on them
-signoff-r11: fec_port-signoff crozon_fec-signoff check-scan check-slvt ir-check check-xprop check-xbar check-flat-timing \
-  check-floorplan-routed

@@ -76,7 +76,8 @@
       "+test=prbs",
       "+test=counters",
       "+test=golden",
-      "+test=markers"
+      "+test=markers",
+      "+test=status_snapshot"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,6 +23,7 @@ name = "fec_port"
 lef = "build/fec_port/views/fec_port.lef"
 gds = "build/fec_port/final.gds"
 lib = { slow = "build/fec_port/views/fec_port_slow.lib", typical = "build/fec_port/views/fec_port_typical.lib", fast = "build/fec_port/views/fec_port_fast.lib" }
+report = "build/signoff/fec_port_full/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,6 +1,8 @@
 ECO 1: STATUS aligned masked by the lane locks
 ==============================================
 
+From release 1.3 the change is in ``rtl/`` and ``tb/``; the scripts here run at commit ``c95c5ea`` (release 1.2).
+
 Releases 1.0 and 1.1 read STATUS bit 3 (RX aligned) from the aligned
 register of the lane-order block, which follows the lane lock bits one
 cycle late. For one cycle after a lane loses lock a read shows the port
