@@ -368,6 +368,89 @@ Hold                      Closed at the fast corner in both modes without costin
 The memory views are abstracts with a typical-only timing model. Every figure
 that rests on them (memory paths, memory power) is an estimate.
 
+Power
+-----
+
+At the workload, release 1.2 draws 198.3 mW in the macro: 115.8 mW of logic,
+20.5 mW in the clock tree and 62.0 mW in the memories at the specification's
+figures. Release 1.3 must draw 185 mW or less with the same function, so
+13.3 mW must go. The flops alone take about 65 mW (8,306 a partition at
+14.13 mW and 4,798 at the top at 8.29 mW), and every flop is clocked in every
+cycle, because a register holds its value through a recirculating mux. Most
+of that is clock pin power, which is the same whether the flop loads or not.
+A register that loads in few cycles is therefore worth gating.
+
+We measured how often each candidate group loads with
+``scripts/enable_duty.py``. It builds the testbench in Verilator with a probe
+that traces each signal named in ``scripts/clock_gate_groups.txt``, runs
+``+test=workload`` (the run whose activity the sign-off power is taken on),
+and evaluates each group's enable on the values just before every rising
+edge of its clock, over the whole run. The enable is the condition under
+which the group loads, and for a group with a synchronous reset it includes
+the reset. A signal missing from the trace stops the script with an error.
+
+The saving of a group follows from release 1.2's sign-off power per
+instance (typical corner, workload activity). While the gate is off, a flop
+saves its clock pin power (1.276 uW, the median of the flops whose data never
+switched) and its share of the leaf clock buffers (0.453 uW a flop in the
+partition, 0.464 uW at the top). The cell driving the D pin of a flop with an
+enable goes with the recirculating mux. Against this we count one ICGx1 for
+every 64 flops of an enable, at 3.70 uW enabled and 1.48 uW disabled from the
+kit's typical Liberty, plus 1.14 uW for its clock pin. Partition groups count
+four times, and their duty is the mean over the four ports.
+
+==================== ================================== ====== ================================================ ====== =======
+Group                Unit (instances)                   Flops  Enable                                           Duty   Saving
+                                                                                                                       (mW)
+==================== ================================== ====== ================================================ ====== =======
+``tx_fifo``          ``tx_transcoder`` (4)              816    entry written (one enable an entry)              0.114  4.84
+``tx_t1``            ``tx_transcoder`` (4)              269    ``t1_load``                                      0.342  1.26
+``tx_x``             ``tx_transcoder`` (4)              257    ``block_advance``                                0.342  1.21
+``tx_row_prev``      ``tx_transcoder`` (4)              11     ``block_advance`` and ``t1_marker``              0.022  0.06
+``gearbox_g1``       ``tx_gearbox`` (4)                 358    not ``g1_valid``                                 0.411  1.50
+``gearbox_buffer``   ``tx_gearbox`` (4)                 356    ``land`` or ``emit``                             0.889  0.47
+``lane_write``       ``tx_lane_map`` (4)                240    ``beat_valid``                                   0.889  0.22
+``parity_hold0``     ``tx_lane_map`` (4)                100    parity beat 0 or 2 accepted                      0.034  0.65
+``parity_hold1``     ``tx_lane_map`` (4)                100    parity beat 1 accepted                           0.017  0.66
+``lane_read``        ``tx_lane_map`` (4)                480    ``out_consume[1]``                               0.383  2.14
+``deskew_word``      ``rx_deskew`` (16)                 200    ``read_pending``                                 0.440  0.82
+``deskew_write``     ``rx_deskew`` (16)                 228    ``write_now``                                    0.474  0.88
+``deskew_low``       ``rx_deskew`` (16)                 100    not ``write_now``                                0.526  0.32
+``deskew_read``      ``rx_deskew`` (16)                 28     ``read_next``                                    0.440  0.06
+``rx_history``       ``rx_transcoder`` (4)              300    ``beat_accept``                                  0.826  0.55
+``rx_pending``       ``rx_transcoder`` (4)              132    ``stage_b_valid``                                0.317  0.63
+``port_scratch``     ``port_regs`` (4)                  32     reset or SCRATCH write                           0.003  0.21
+``port_period``      ``port_regs`` (4)                  16     reset or AM_PERIOD write                         0.002  0.10
+``port_tx_period``   ``port_regs`` (4)                  16     reset or end of the transmit hold                0.002  0.10
+``port_rx_period``   ``port_regs`` (4)                  16     reset or end of the receive hold                 0.002  0.10
+``acc_prbs``         ``err_accumulators`` (4)           192    reset, flush, clear or an increment              0.042  0.31
+``acc_cor_sym``      ``err_accumulators`` (4)           192    reset, flush, clear or an increment              0.042  0.31
+``acc_events``       ``err_accumulators`` (4)           288    reset, flush, clear or an increment              0.077  0.44
+``acc_blocks``       ``err_accumulators`` (4)           96     reset, flush, clear or an increment              0.873  0.00
+``flush_read``       ``err_flush`` (1)                  128    ``stage_valid[m][2]`` (one enable a memory)      0.323  0.14
+``flush_request``    ``err_flush`` (1)                  141    ``capture``, ``finish`` or ``arrival_request``   0.026  0.23
+``cfg_buffer``       ``cfg_decoder`` (1)                132    entry pushed (one enable an entry)               0.003  0.22
+``cfg_header``       ``cfg_decoder`` (1)                31     request taken in ``Idle``                        0.035  0.05
+``cfg_response``     ``cfg_decoder`` (1)                64     response data arrives                            0.019  0.11
+``cfg_spare``        ``cfg_decoder`` (1)                64     response starts or a word leaves                 0.097  0.10
+``top_xbar_maps``    ``top_regs`` (1)                   128    reset or a crossbar map write                    0.001  0.22
+``top_loopback``     ``top_regs`` (1)                   48     reset or a LOOPBACK or SCRATCH write             0.004  0.08
+==================== ================================== ====== ================================================ ====== =======
+
+Flops are counted in one partition, and the accumulators under all four
+partitions together. Savings are for the whole macro.
+
+All groups together would save 20.3 mW before the gates' own power and
+19.0 mW after it. Without the groups that load in more than three quarters
+of the cycles (``gearbox_buffer``, ``lane_write``, ``rx_history`` and
+``acc_blocks``) and the three smallest (``tx_row_prev``, ``deskew_low`` and
+``deskew_read``), the rest save 18.2 mW before the gates and 17.3 mW after
+them, against the 13.3 mW needed. The partition's groups alone give
+15.1 mW. The target is therefore reachable with gating alone, with about
+4 mW to spare for what the estimate leaves out: the clock tree built behind
+the gates, the enable logic, and the switching of the data that the gated
+flops still load.
+
 RTL freeze
 ----------
 
