@@ -1,7 +1,9 @@
 {
   "top": "fec_port",
   "files": [
+    "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
+    "rtl/common/gated_register.sv",
     "rtl/common/sram_128x64_1r1w.sv",
     "rtl/common/sync_cell.sv",
     "rtl/port/prbs_seeds_pkg.sv",

@@ -451,6 +451,50 @@ them, against the 13.3 mW needed. The partition's groups alone give
 the gates, the enable logic, and the switching of the data that the gated
 flops still load.
 
+Gates as built
+^^^^^^^^^^^^^^
+
+Release 1.3 gates the groups in the table above but for those that load in
+most cycles and the smallest ones. The transmit FIFO gets one gate an entry
+(68 flops). The top's registers and the decoder's request registers
+(``cfg_header``, ``cfg_response``, ``cfg_spare``) stay as they were, because
+their enables come through the request decode and are too deep for a gate. A gated register (``rtl/common/gated_register.sv``) places one
+``clock_gate`` for every slice of at most 64 flops, all on the same enable,
+and holds by its gated clock with no feedback mux. A group with a synchronous
+reset keeps it inside the enable and the data, so every register takes the
+macro reset and the 455-cycle port resets in the same cycles as before. The
+accumulators of counters that are idle together share a gate, and a counter
+whose gate opens for a neighbour adds zero. Every gate's test pin is the
+level's ``scan_en``, so every gate is open in shift.
+
+We measured the built gates with ``scripts/enable_duty.py --gates``, which
+takes each gate and the flops on its gated clock from the synthesized
+netlist and traces the gated register's enable in the workload run. The
+saving here counts clock pins and leaf buffers only, less the gates.
+
+=============================================== ====== ====== ====== ========
+Unit                                            Gates  Flops  Duty   Saving
+                                                                     (mW)
+=============================================== ====== ====== ====== ========
+``tx_transcoder`` (FIFO, T1, T2)                22     1,342  0.204  7.12
+``tx_lane_map`` (parity holds, read window)     12     680    0.278  3.24
+``tx_gearbox`` (G1)                             6      358    0.411  1.37
+``rx_deskew`` x4 (write word, read word)        8      428    0.459  1.49
+``rx_transcoder`` (pending pair)                3      132    0.317  0.58
+``port_regs`` (SCRATCH, AM_PERIOD and copies)   4      80     0.002  0.51
+``err_accumulators`` x4                         16     672    0.057  1.06
+``err_flush``                                   5      269    0.158  0.38
+``cfg_decoder`` (input buffer)                  4      132    0.003  0.22
+=============================================== ====== ====== ====== ========
+
+Gates and flops of the partition's units are per partition, and the duty is
+weighted by flops. Each partition has 55 gates with 3,020 of its 8,306 flops
+behind them, and the top 25 gates with 1,073 of its 4,798 flops, so 13,153
+flops of the macro are gated. The estimate comes to 16.0 mW without the
+muxes, against the 13.3 mW needed. Synthesis keeps all 80 gates and every
+flop, and the cells fall from 37,044 to 33,732 in the partition and from
+20,888 to 20,326 at the top, mostly the removed muxes.
+
 RTL freeze
 ----------
 

@@ -5,6 +5,7 @@ clock gating them would save.
 Usage: enable_duty.py [--groups FILE] [--build DIR] [--vcd FILE]
                       [--power-partition TSV] [--power-top TSV]
                       [--netlist-partition V] [--netlist-top V] [--liberty LIB]
+       enable_duty.py --gates [--build DIR] [--vcd FILE]
 
 The groups come from scripts/clock_gate_groups.txt (format in its header).
 The script writes a probe module that copies every signal an enable needs,
@@ -23,9 +24,17 @@ The saving of a group comes from a sign-off power report of release 1.2
   gate    the integrated clock gate's own power from the kit's Liberty, one
           gate for every 64 flops of an enable (at least one)
 
-Partition groups count four times in the macro. A signal missing from the
-trace, a failed build or run, or a group whose registers are not in the
-power report is an error (exit 1).
+Partition groups count four times in the macro.
+
+With --gates the script measures the gates that the RTL holds instead. It
+reads the synthesized netlists (build/LEVEL/synth.v), takes every clock
+gate cell with the flops on its gated clock, and traces the enable of the
+gated register around each gate. The saving then counts clock pin and tree
+power alone, less the gates.
+
+A signal missing from the trace, a failed build or run, a group whose
+registers are not in the power report, or a netlist without clock gates is
+an error (exit 1).
 """
 import argparse
 import gzip
@@ -321,6 +330,82 @@ def level_figures(rows):
 # ---------------------------------------------------------------------------
 # report
 # ---------------------------------------------------------------------------
+def read_gates(path, level):
+    """Gated register path -> [gates, flops] from a synthesized netlist."""
+    text = open(path).read()
+    gclk_of = {}
+    flops_on = {}
+    for match in re.finditer(r"\n\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S):
+        cell, name, pins = match.groups()
+        connections = dict(re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", pins))
+        if cell.startswith("ICG"):
+            gclk_of[name.lstrip("\\")] = connections.get("GCLK")
+        elif re.match(r"(DFF|SDF)", cell):
+            net = connections.get("CLK")
+            flops_on[net] = flops_on.get(net, 0) + 1
+    if not gclk_of:
+        raise Failure(f"{path}: no clock gates")
+    registers = {}
+    for gate, net in gclk_of.items():
+        register = re.sub(r"\.gen_slice\[\d+\]\.u_clock_gate\.u_icg$", "", gate)
+        if register == gate:
+            raise Failure(f"{path}: clock gate {gate} is not inside a gated register")
+        entry = registers.setdefault(register, [0, 0])
+        entry[0] += 1
+        entry[1] += flops_on.get(net, 0)
+    return [{"name": register, "level": level, "scopes": [register], "registers": [],
+             "indices": [None], "enable": "$enable", "gates": gates, "flops": flops}
+            for register, (gates, flops) in sorted(registers.items())]
+
+
+def unit_of(register):
+    """Path of the unit that holds a gated register, generate indices folded."""
+    parts = register.split(".")[:-1]
+    while parts and not parts[-1].startswith("u_"):
+        parts.pop()
+    return re.sub(r"\[\d+\]", "[*]", ".".join(parts)) or "(level)"
+
+
+def report_gates(arguments):
+    groups = read_gates(arguments.netlist_partition, "fec_port") + read_gates(arguments.netlist_top, "crozon_fec")
+    names = probe_names(groups)
+    vcd = arguments.vcd or run_workload(names, arguments.build)
+    counts = measure(groups, names, vcd)
+    power = {"fec_port": read_power(arguments.power_partition), "crozon_fec": read_power(arguments.power_top)}
+    figures = {level: level_figures(rows) for level, rows in power.items()}
+    energy, capacitance = liberty_gate_energy(arguments.liberty, arguments.gate)
+    copies = {"fec_port": PORTS, "crozon_fec": 1}
+
+    print(f"{'gated register':72s} {'level':10s} {'gates':>5s} {'flops':>5s} {'duty':>6s} {'saving':>7s}")
+    units = {}
+    for number, group in enumerate(groups):
+        loads, edges = counts[(number, None)]
+        duty = loads / edges
+        level = group["level"]
+        _, idle, leaf = figures[level]
+        gate_power = group["gates"] * (FREQUENCY_HZ * (duty * energy["on"] + (1 - duty) * energy["off"])
+                                       + capacitance * SUPPLY_V ** 2 * FREQUENCY_HZ)
+        saving = (group["flops"] * (idle + leaf) * (1 - duty) - gate_power) * copies[level] * 1e3
+        print(f"{group['name']:72s} {level:10s} {group['gates']:5d} {group['flops']:5d} {duty:6.3f} {saving:7.3f}")
+        entry = units.setdefault((level, unit_of(group["name"])), [0, 0, 0.0, 0.0])
+        entry[0] += group["gates"]
+        entry[1] += group["flops"]
+        entry[2] += duty * group["flops"]
+        entry[3] += saving
+    print()
+    print(f"{'unit':48s} {'level':10s} {'gates':>5s} {'flops':>5s} {'duty':>6s} {'saving':>7s}")
+    total = 0.0
+    for (level, unit), (gates, flops, weighted, saving) in sorted(units.items()):
+        total += saving
+        print(f"{unit:48s} {level:10s} {gates:5d} {flops:5d} {weighted / flops:6.3f} {saving:7.3f}")
+    for level in ("fec_port", "crozon_fec"):
+        gates = sum(value[0] for key, value in units.items() if key[0] == level)
+        flops = sum(value[1] for key, value in units.items() if key[0] == level)
+        print(f"{level}: {gates} gates, {flops} flops behind them")
+    print(f"total saving {total:.2f} mW (clock pins and leaf buffers, less the gates)")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--groups", default=os.path.join(ROOT, "scripts/clock_gate_groups.txt"))
@@ -334,7 +419,16 @@ def main():
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
         "platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"))
     parser.add_argument("--gate", default="ICGx1_ASAP7_75t_R")
+    parser.add_argument("--gates", action="store_true")
     arguments = parser.parse_args()
+    if arguments.gates:
+        if arguments.netlist_partition == parser.get_default("netlist_partition"):
+            arguments.netlist_partition = os.path.join(ROOT, "build/fec_port/synth.v")
+        if arguments.netlist_top == parser.get_default("netlist_top"):
+            arguments.netlist_top = os.path.join(ROOT, "build/crozon_fec/synth.v")
+        if arguments.build == parser.get_default("build"):
+            arguments.build = os.path.join(ROOT, "build/enable_duty_gates")
+        return report_gates(arguments)
 
     groups = read_groups(arguments.groups)
     names = probe_names(groups)
