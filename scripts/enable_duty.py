@@ -15,7 +15,9 @@ is then evaluated on the traced values present just before every rising
 edge of its scope's clock. --vcd reuses a trace from an earlier run.
 
 The saving of a group comes from a sign-off power report of release 1.2
-(instances.tsv of each level, typical corner, workload activity):
+(instances.tsv of each level, typical corner, workload activity), by
+default the one that make signoff writes at that release's commit c95c5ea
+in build/signoff (the ECO'd levels) with their final netlists:
 
   flops   clock pin power of an idle flop of the level, saved while the gate
           is off
@@ -45,8 +47,8 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SIGNOFF = "/var/cache/crozon-build/signoff"
-BUILDS = "/var/cache/crozon-build"
+BUILDS = os.path.join(ROOT, "build")
+SIGNOFF = os.path.join(BUILDS, "signoff")
 FREQUENCY_HZ = 1.0e9 / 0.941
 SUPPLY_V = 0.7
 FLOPS_PER_GATE = 64
