@@ -188,3 +188,10 @@ sources.VSS = [
   ["M9", 362.9, 238.62], ["M9", 362.9, 232.62], ["M9", 352.9, 238.62], ["M9", 352.9, 232.62],
   ["M9", 412.9, 238.62], ["M9", 412.9, 232.62], ["M9", 402.9, 238.62], ["M9", 402.9, 232.62],
 ]
+
+# Clock gating (doc/plan.rst, Power) takes release 1.2's 391.6 mW down by at
+# least the 13.3 mW that brings the macro to 185 mW at the specification's
+# memory figures.
+[[goal]]
+figure = "power_mw"
+max = 378
