@@ -43,9 +43,26 @@ read_rtl {*}$read_options {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# clock gates
+# Each gate of the RTL keeps its own cell, also one whose enable is constant
+# or equal to another gate's, which synthesis would otherwise drop or merge.
+set rtl_gates [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*}]
+if {[llength $rtl_gates]} {
+  set_dont_touch $rtl_gates
+}
+
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
 write_netlist $out_dir/synth.v
+
+set netlist_gates [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*}]
+set record [open $out_dir/clock_gates.txt w]
+puts $record "rtl [llength $rtl_gates]"
+puts $record "netlist [llength $netlist_gates]"
+close $record
+if {[llength $netlist_gates] != [llength $rtl_gates]} {
+  error "[llength $rtl_gates] clock gates in the RTL, [llength $netlist_gates] in the netlist"
+}
