@@ -57,7 +57,7 @@ build/$(1)/synth.v: $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl
 	@tools/count_cells.sh build/$(1)/synth_cells.txt > build/$(1)/synth_counts.txt
 	@cat build/$(1)/synth_counts.txt
 
-build/$(1)/2_floorplan.odb: build/$(1)/synth.v
+build/$(1)/2_floorplan.odb: build/$(1)/synth.v flow/clock_gates.sh
 build/$(1)/3_pins.odb: build/$(1)/2_floorplan.odb
 build/$(1)/4_macros.odb: build/$(1)/3_pins.odb
 build/$(1)/5_grid.odb: build/$(1)/4_macros.odb
@@ -96,6 +96,7 @@ endef
 define stage_rule
 build/$(1)/$(2).odb: $(call stage_script,$(1),$(2)) flow/settings.tcl flow/libraries.tcl flow/$(1)/settings.tcl
 	LEVEL=$(1) $$(ROUTER_RUN) -log build/$(1)/$(2).log $$< > /dev/null || (tail -30 build/$(1)/$(2).log; false)
+	@flow/clock_gates.sh $(1) $(2)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
