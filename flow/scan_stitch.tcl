@@ -20,8 +20,9 @@ if {$count == 0} {
 }
 
 # shift clock of each flop
-# A flop's clock is traced back through buffers, inverters and the shift
-# input of a clock mux (an AO22's B1) to its port. Flops on a clock other
+# A flop's clock is traced back through buffers, inverters, clock gates
+# (CLK, since every gate is open in shift) and the shift input of a clock
+# mux (an AO22's B1) to its port. Flops on a clock other
 # than the level's own go to the head of chain 0, latest phase first, so
 # that each crossing runs from a later phase to an earlier one.
 proc shift_clock {inst} {
@@ -39,7 +40,11 @@ proc shift_clock {inst} {
     if {$driver eq ""} {
       break
     }
-    set input [expr {[string match AO22* [[$driver getMaster] getName]] ? "B1" : "A"}]
+    switch -glob [[$driver getMaster] getName] {
+      AO22* { set input B1 }
+      ICG* { set input CLK }
+      default { set input A }
+    }
     set net [[$driver findITerm $input] getNet]
   }
   error "no clock port behind [$inst getName]"
