@@ -38,6 +38,7 @@ help:
 	@echo "make LEVEL-early                          early sign-off of the level's constraints on its placement"
 	@echo "make ci-flow                              the partition to global placement, checks and equivalence"
 	@echo "make check-floorplan-fails                the floorplan check on a faulty layout"
+	@echo "make check-unclocked-fails                the clock check on shift timing with scan_en held at 1"
 
 define level_rules
 $(1)-synth: build/$(1)/synth.v
@@ -66,10 +67,10 @@ build/$(1)/7_global_place.odb: build/$(1)/6_scan_swap.odb constraints/$(1).func.
 build/$(1)/8_scan_stitch.odb: build/$(1)/7_global_place.odb
 build/$(1)/9_detail_place.odb: build/$(1)/8_scan_stitch.odb constraints/$(1).func.sdc
 build/$(1)/10_clock_tree.odb: build/$(1)/9_detail_place.odb constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-  flow/scenes.tcl flow/stage_report.tcl flow/repair_timing.tcl
+  flow/scenes.tcl flow/clocking.tcl flow/stage_report.tcl flow/repair_timing.tcl
 build/$(1)/11_global_route.odb: build/$(1)/10_clock_tree.odb flow/repair_timing.tcl
 build/$(1)/12_detail_route.odb: build/$(1)/11_global_route.odb
-build/$(1)/13_eco.odb: build/$(1)/12_detail_route.odb flow/scenes.tcl flow/stage_report.tcl flow/repair_timing.tcl
+build/$(1)/13_eco.odb: build/$(1)/12_detail_route.odb flow/scenes.tcl flow/clocking.tcl flow/stage_report.tcl flow/repair_timing.tcl
 build/$(1)/14_finish.odb: build/$(1)/13_eco.odb
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/14_finish.odb ;
 
@@ -231,5 +232,23 @@ check-floorplan-fails:
 	grep "^FAIL M6 band signals: 1 signal nets" build/flowdev/band_wire.txt \
 	  || { echo "floorplan check passed a signal on M6 in the partition's band"; exit 1; }
 	@echo "floorplan check failed on a routed signal in the M6 band as it should"
+
+# The stage check must fail on shift timing with scan_en held at 1, where
+# OpenSTA stops the clock's rise at every clock gate. The router's own timer
+# passes it, so this runs in OpenROAD on the stage's DEF. It needs a level
+# with clock gates. The same check with scan_en freed is shown alongside:
+# OpenSTA still stops the rise behind a gate whose ENA is tied high.
+.PHONY: check-unclocked-fails
+check-unclocked-fails: build/fec_port/8_scan_stitch.odb flow/check_stage.tcl flow/clocking.tcl
+	@mkdir -p build/flowdev
+	@for keep in 1 0; do \
+	  LEVEL=fec_port STAGE=8_scan_stitch MODE=shift LAYOUT=build/fec_port/8_scan_stitch.def KEEP_SCAN_ENABLE_CASE=$$keep \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit -log build/flowdev/unclocked_$$keep.log flow/check_stage.tcl \
+	    > build/flowdev/unclocked_$$keep.txt; \
+	done; \
+	echo "scan_en free:"; grep "clocks shift" build/flowdev/unclocked_0.txt; \
+	echo "scan_en held at 1:"; grep "^FAIL clocks shift" build/flowdev/unclocked_1.txt \
+	  || { echo "clock check passed shift timing with scan_en held at 1"; exit 1; }
+	@echo "clock check failed with scan_en held at 1 as it should"
 
 include checks.mk

@@ -1,11 +1,29 @@
-# Constraint and supply checks of a saved stage: every endpoint constrained,
-# every name in the SDC found, every supply pin connected. Exit 1 on a failure.
+# Constraint, clock and supply checks of a saved stage: every endpoint
+# constrained, every register clocked, every name in the SDC found, every
+# supply pin connected. LAYOUT may name the stage's DEF instead of its .odb.
+# Exit 1 on a failure.
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/clocking.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
-read_db $build_dir/$stage.odb
+if {[info exists ::env(LAYOUT)] && [file extension $::env(LAYOUT)] eq ".def"} {
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $sram_masters {
+    read_lef $lef_dir/$macro.lef
+  }
+  foreach hard_block $hard_blocks {
+    read_lef build/$hard_block/views/$hard_block.lef
+  }
+  read_def $::env(LAYOUT)
+} else {
+  read_db $build_dir/$stage.odb
+}
 set failures 0
+set ::clock_tree_built [expr {[scan $stage %d] >= 10}]
 
 # A query that finds nothing stops the SDC, so a constraint can't silently
 # fall away.
@@ -39,6 +57,19 @@ if {[llength [lsearch -all -inline -not $lines {}]]} {
   incr failures
 } else {
   puts "PASS check_setup $mode: no unconstrained endpoint, unclocked register or loop"
+}
+
+# clocked registers
+# Checked as the flow times the mode, with scan_en free in shift, after the
+# committed SDC passed the checks above as it stands.
+free_scan_enable $mode
+set unclocked [unclocked_register_pins]
+set registers [llength [all_registers -clock_pins]]
+if {[llength $unclocked]} {
+  puts "FAIL clocks $mode: [llength $unclocked] of $registers register clock pins miss an edge of their clock, such as [lmap pin [lrange $unclocked 0 2] {get_full_name $pin}]"
+  incr failures
+} else {
+  puts "PASS clocks $mode: all $registers register clock pins clocked on both edges"
 }
 
 # supply pins

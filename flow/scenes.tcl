@@ -7,6 +7,9 @@ foreach mode {func shift} {
     define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
   }
 }
+source flow/clocking.tcl
 foreach mode {func shift} {
+  set_mode $mode
   read_sdc -mode $mode constraints/$level.$mode.sdc
+  free_scan_enable $mode
 }

@@ -19,6 +19,14 @@ if {[info exists ::env(CORNER)]} {
   write_spef $view_dir/${top}_$corners.spef
   read_spef $view_dir/${top}_$corners.spef
 
+  # A register that the view's timing leaves unclocked would drop out of it.
+  source flow/clocking.tcl
+  set unclocked [unclocked_register_pins]
+  if {[llength $unclocked]} {
+    error "[llength $unclocked] register clock pins miss an edge of their clock, such as [get_full_name [lindex $unclocked 0]]"
+  }
+  puts "Clocks: all [llength [all_registers -clock_pins]] register clock pins clocked on both edges"
+
   write_timing_model -library_name ${top}_$corners $view_dir/${top}_$corners.lib
 } else {
   source flow/views_lef.tcl

@@ -1,5 +1,15 @@
 # Flat timing of the macro with the partition's routed netlist in every copy (MODE, CORNER, TOP_NETLIST, TOP_SPEF, PORT_NETLIST, PORT_SPEF, SDC)
 source scripts/flat_load.tcl
+source flow/clocking.tcl
+free_scan_enable $mode
+
+# clocked registers
+set unclocked [unclocked_register_pins]
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] register clock pins miss an edge of their clock, such as [get_full_name [lindex $unclocked 0]]"
+} else {
+  puts "clocks: all [llength [all_registers -clock_pins]] register clock pins clocked on both edges"
+}
 
 # setup and hold
 set results {}
