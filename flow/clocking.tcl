@@ -29,3 +29,64 @@ proc unclocked_register_pins {} {
   }
   return $found
 }
+
+# The clock gate ahead of a register clock pin (a dbITerm), through buffers
+# and inverters, or "" for a register on the clock itself.
+proc clock_gate_ahead {iterm} {
+  set net [$iterm getNet]
+  set passed {}
+  set gate ""
+  while {$net ne "NULL"} {
+    if {[dict exists $::gate_of_net [$net getName]]} {
+      set gate [dict get $::gate_of_net [$net getName]]
+      break
+    }
+    lappend passed [$net getName]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    if {[string match ICG* $master]} {
+      set gate [$driver getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach name $passed {
+    dict set ::gate_of_net $name $gate
+  }
+  return $gate
+}
+set gate_of_net {}
+
+# {pin {arrival gate}} of the edge-triggered registers in a scene: the
+# arrival of the active clock edge midway between early and late, as
+# sign-off takes it, and the clock gate ahead of the pin. Memories and
+# clock gates are no registers here.
+proc register_arrivals {scene} {
+  set block [ord::get_db_block]
+  set ::gate_of_net {}
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp {^S?DFFL} [[[$iterm getInst] getMaster] getName]]} {
+      set pattern {\(\S+ v\) r \S+ f ([-0-9.]+):([-0-9.]+)}
+    } else {
+      set pattern {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)}
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp $pattern $text -> early late]} {
+      dict set found [get_full_name $pin] [list [expr {($early + $late) / 2}] [clock_gate_ahead $iterm]]
+    }
+  }
+  return $found
+}
