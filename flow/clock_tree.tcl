@@ -2,6 +2,7 @@
 source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
+source flow/clocking.tcl
 read_db $build_dir/9_detail_place.odb
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
@@ -9,10 +10,96 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+set block [ord::get_db_block]
+
+# clock gates at their registers
+# Each gate stands at the centre of the registers that it drives.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if {$loads} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] [expr {$sum_y / $loads - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  lappend gates $inst
+}
+if {[llength $gates]} {
+  detailed_placement
+}
+
+# clock gate pins off
+# The builder balances a gated branch against the free ones only coarsely.
+# Each gate's CLK leaves the clock, its branch is built on its own, and the
+# gate hangs on the register tree once that is built, at the point whose
+# arrival with the branch's delay meets the registers' mean arrival. A gate
+# behind another gate stays on that gate's branch.
+set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+set gate_roots {}
+foreach gate $gates {
+  set iterm [$gate findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] in $gated_nets} {
+    puts "Clock gate [$gate getName] is behind another clock gate and stays on its branch"
+    continue
+  }
+  dict set gate_roots [$gate getName] [$net getName]
+  $iterm disconnect
+}
+
+# gated branches
+# Each branch is built under a clock of its own on the gate's output, which
+# goes again once the branch stands.
+estimate_parasitics -placement
+set branch_clocks {}
+set branch_nets {}
+dict for {name root} $gate_roots {
+  set gate [$block findInst $name]
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]/GCLK]
+  set clock branch_[llength $branch_clocks]
+  create_clock -name $clock -period [get_property [lindex [all_clocks] 0] period] $pin
+  lappend branch_clocks $clock
+  lappend branch_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+if {[llength $branch_nets]} {
+  clock_tree_synthesis -clk_nets $branch_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none -no_gate_clones
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+proc mean_arrival {pins} {
+  if {![llength $pins]} {
+    return 0.0
+  }
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}
+}
+set gate_registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend gate_registers [clock_gate_ahead $iterm] $pin
+  }
+}
+foreach clock $branch_clocks {
+  delete_clock [get_clocks $clock]
+}
+
 # memory clock pins off
 # The builder would give the memories a tree of their own that runs well
 # ahead of the registers, so their pins leave the clock until it is built.
-set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
@@ -118,6 +205,181 @@ dict for {key iterms} $sram_groups {
 global_connect
 detailed_placement
 
+# clock gates on the register tree
+# A gate may hang on the input net of any buffer from the leaves nearest to
+# it up to the root, directly or through one clock buffer, and may take any
+# size of its kind. The delay of each size (gate and branch) and of each
+# buffer is measured on every gate at once, one round a cell, and each gate
+# then takes the choice that puts its registers' mean arrival nearest the
+# free registers' mean at the slow corner. Two more rounds correct each
+# choice by what it missed.
+proc sta_pin {inst pin} {
+  get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin
+}
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+set gate_leaves 4
+set gate_masters [lsort [lmap master [get_lib_cells */ICG*_ASAP7_75t_R] {get_name $master}]]
+set candidates {}
+dict for {name root} $gate_roots {
+  if {![dict exists $gate_registers $name]} {
+    [[$block findInst $name] findITerm CLK] connect [$block findNet $root]
+    puts "Clock gate $name drives no register and goes back on $root"
+    continue
+  }
+  lassign [[$block findInst $name] getLocation] x y
+  set nearest {}
+  dict for {leaf inst} $leaves {
+    if {[dict get $leaf_roots $leaf] eq $root} {
+      lassign [$inst getLocation] leaf_x leaf_y
+      lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $inst]
+    }
+  }
+  set nets {}
+  foreach entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$gate_leaves - 1}]] {
+    set inst [lindex $entry 1]
+    set depth 1
+    while {$inst ne ""} {
+      dict set nets [[[$inst findITerm A] getNet] getName] [list [sta_pin $inst A] $depth]
+      set inst [parent_buffer $inst]
+      incr depth
+    }
+  }
+  dict set candidates $name $nets
+}
+
+# Each gate gets a buffer of its own, used only where it is chosen.
+set gate_buffers {}
+set index 0
+dict for {name nets} $candidates {
+  set gate [$block findInst $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_gate_$index]
+  set net [odb::dbNet_create $block clknet_gate_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set gate_buffers $name $buffer
+  incr index
+}
+proc hang {name net buffer_master} {
+  set gate [$::block findInst $name]
+  set buffer [dict get $::gate_buffers $name]
+  if {$buffer_master eq ""} {
+    [$buffer findITerm A] disconnect
+    [$gate findITerm CLK] connect [$::block findNet $net]
+  } else {
+    $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+    [$buffer findITerm A] connect [$::block findNet $net]
+    [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
+  }
+}
+proc slowest_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]
+}
+
+if {[dict size $candidates]} {
+  set_propagated_clock [all_clocks]
+  dict for {name nets} $candidates {
+    hang $name [lindex [dict keys $nets] 0] ""
+  }
+  # Sizes that miss the clock slew are left out, unless no size meets it.
+  set gate_delays {}
+  set gate_slews {}
+  foreach master $gate_masters {
+    dict for {name nets} $candidates {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    dict for {name nets} $candidates {
+      set gate [$block findInst $name]
+      set registers [dict get $gate_registers $name]
+      dict set gate_slews $name $master [slowest_slew [concat $registers [sta_pin $gate GCLK]]]
+      dict set gate_delays $name $master [expr {[mean_arrival $registers] - [arrival [sta_pin $gate CLK]]}]
+    }
+  }
+  dict for {name slews} $gate_slews {
+    set fitting [dict filter $slews script {master slew} {expr {$slew <= $clock_max_slew}}]
+    if {![dict size $fitting]} {
+      set fitting [dict create {*}[lrange [lsort -real -stride 2 -index 1 $slews] 0 1]]
+      puts "Clock gate $name: no size meets the clock slew, [dict keys $fitting] comes nearest"
+    }
+    dict set gate_delays $name [dict filter [dict get $gate_delays $name] script {master delay} {dict exists $fitting $master}]
+  }
+  set buffer_delays {}
+  foreach master [concat {{}} $clock_buffers] {
+    dict for {name nets} $candidates {
+      hang $name [lindex [dict keys $nets] 0] $master
+    }
+    estimate_parasitics -placement
+    dict for {name nets} $candidates {
+      set buffer [dict get $gate_buffers $name]
+      set gate [$block findInst $name]
+      dict set buffer_delays $name $master [expr {$master eq "" ? 0.0 : [arrival [sta_pin $gate CLK]] - [arrival [sta_pin $buffer A]]}]
+    }
+  }
+
+  set corrections {}
+  set kept {}
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_arrival [dict get $gate_registers ""]]
+    set choices {}
+    dict for {name nets} $candidates {
+      set offset [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
+      set masters [dict get $gate_delays $name]
+      set best ""
+      dict for {net entry} $nets {
+        set net_arrival [arrival [lindex $entry 0]]
+        dict for {buffer_master buffer_delay} [dict get $buffer_delays $name] {
+          dict for {master delay} $masters {
+            # A buffer costs 1 ps against a choice without one.
+            set miss [expr {abs($net_arrival + $buffer_delay + $delay + $offset - $mean) + ($buffer_master ne "")}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+              set best [list $miss $net $buffer_master $master [expr {$net_arrival + $buffer_delay + $delay + $offset - $mean}]]
+            }
+          }
+        }
+      }
+      lassign $best miss net buffer_master master predicted
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      hang $name $net $buffer_master
+      dict set choices $name [list $net $buffer_master $master $predicted]
+    }
+    estimate_parasitics -placement
+    set mean [mean_arrival [dict get $gate_registers ""]]
+    dict for {name choice} $choices {
+      set error [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]
+      dict set corrections $name [expr {([dict exists $corrections $name] ? [dict get $corrections $name] : 0.0) + $error - [lindex $choice 3]}]
+      if {![dict exists $kept $name] || abs($error) < abs([lindex [dict get $kept $name] 3])} {
+        dict set kept $name [lreplace $choice 3 3 $error]
+      }
+    }
+  }
+
+  # Each gate keeps the choice of the round in which it came nearest.
+  dict for {name choice} $kept {
+    lassign $choice net buffer_master master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    hang $name $net $buffer_master
+  }
+  estimate_parasitics -placement
+  set mean [mean_arrival [dict get $gate_registers ""]]
+  dict for {name choice} $kept {
+    lassign $choice net buffer_master master
+    if {$buffer_master eq ""} {
+      odb::dbNet_destroy [[[dict get $gate_buffers $name] findITerm Y] getNet]
+      odb::dbInst_destroy [dict get $gate_buffers $name]
+    }
+    puts [format "Clock gate %s: %s, %d registers, on %s (depth %d)%s, registers %+.1f ps from the free registers' mean" \
+      $name $master [llength [dict get $gate_registers $name]] $net [lindex [dict get $candidates $name $net] 1] \
+      [expr {$buffer_master eq "" ? "" : " through $buffer_master"}] \
+      [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]]
+  }
+  detailed_placement
+}
+
 # partition clock pins
 # A partition's own tree is timed in its view with both levels' derates on
 # its branch, which its input hold pays for. Each partition clock pin moves
@@ -195,7 +457,19 @@ foreach pin $register_pins {
 }
 set mean_arrival [expr {$total / [llength $register_pins]}]
 set clock_branch_tolerance 17.0
+# Gated registers keep their branches, which the gates' own balance set.
+set gated_pins {}
+dict for {name pins} $gate_registers {
+  if {$name ne ""} {
+    foreach pin $pins {
+      dict set gated_pins [get_full_name $pin] 1
+    }
+  }
+}
 foreach pin $register_pins {
+  if {[dict exists $gated_pins [get_full_name $pin]]} {
+    continue
+  }
   set iterm [$block findITerm [get_full_name $pin]]
   while {[clock_arrival $pin] - $mean_arrival > $clock_branch_tolerance} {
     set buffer [chain_buffer $iterm]
