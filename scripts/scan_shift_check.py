@@ -387,6 +387,21 @@ class Tracer:
                 plain_count += 1
         return scan, plain_count
 
+    def clock_gates(self, name, seen=None):
+        """(module, gate, port behind SE) of every clock gate in a module and the modules below it."""
+        seen = set() if seen is None else seen
+        if name in seen:
+            return []
+        seen.add(name)
+        graph = self.graph(name)
+        found = []
+        for master, instance, _ in self.library[name].instances:
+            if master in self.library:
+                found += self.clock_gates(master, seen)
+            elif master.startswith("ICG"):
+                found.append((name, instance, graph.driving_port(graph.pin_net(instance, "SE"))))
+        return found
+
     def chains(self, name):
         if name in self.results:
             return self.results[name]
@@ -584,6 +599,14 @@ def main():
     print(f"scan: {arguments.top} from {', '.join(arguments.netlist)}")
     print(f"scan: {len(chains)} chains, {scan_count} scan flops, {plain_count} flops without scan, "
           f"traced in {time.time() - started:.1f} s")
+    # Every clock gate must be open in shift, so its SE comes from scan_en.
+    gates = tracer.clock_gates(arguments.top)
+    shut = [(module, gate, port) for module, gate, port in gates if port != "scan_en"]
+    print(f"scan: {len(gates)} clock gates in the modules' netlists, {len(gates) - len(shut)} with SE on scan_en")
+    for module, gate, port in shut[:5]:
+        print(f"  clock gate {module}/{gate}: SE on {port or 'no input port'}")
+    if shut:
+        problems.append(f"clock gates with SE off scan_en: {len(shut)} of {len(gates)}")
     for chain in chains:
         state = chain.problem or f"to scan_out[{chain.end}]"
         print(f"  chain {chain.index}: {chain.flops} flops on {chain.first_clock}, "
