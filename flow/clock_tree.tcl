@@ -208,11 +208,11 @@ detailed_placement
 # clock gates on the register tree
 # A gate may hang on the input net of any buffer from the leaves nearest to
 # it up to the root, directly or through one clock buffer, and may take any
-# size of its kind. The delay of each size (gate and branch) and of each
-# buffer is measured on every gate at once, one round a cell, and each gate
-# then takes the choice that puts its registers' mean arrival nearest the
-# free registers' mean at the slow corner. Two more rounds correct each
-# choice by what it missed.
+# size of its kind. Every gate is measured at once, one round for each size
+# (at its first hang) and one for each hang (at the smallest size): its
+# registers' mean arrival against the free registers' at the slow corner.
+# Each gate then takes the hang and size whose sum comes nearest, and two
+# more rounds measure each choice and try the next best where it missed.
 proc sta_pin {inst pin} {
   get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin
 }
@@ -281,11 +281,16 @@ proc slowest_slew {pins} {
 
 if {[dict size $candidates]} {
   set_propagated_clock [all_clocks]
+  proc gate_offset {name} {
+    expr {[mean_arrival [dict get $::gate_registers $name]] - [mean_arrival [dict get $::gate_registers ""]]}
+  }
+
+  # sizes
+  # Sizes that miss the clock slew are left out, unless no size meets it.
   dict for {name nets} $candidates {
     hang $name [lindex [dict keys $nets] 0] ""
   }
-  # Sizes that miss the clock slew are left out, unless no size meets it.
-  set gate_delays {}
+  set size_offsets {}
   set gate_slews {}
   foreach master $gate_masters {
     dict for {name nets} $candidates {
@@ -294,79 +299,91 @@ if {[dict size $candidates]} {
     estimate_parasitics -placement
     dict for {name nets} $candidates {
       set gate [$block findInst $name]
-      set registers [dict get $gate_registers $name]
-      dict set gate_slews $name $master [slowest_slew [concat $registers [sta_pin $gate GCLK]]]
-      dict set gate_delays $name $master [expr {[mean_arrival $registers] - [arrival [sta_pin $gate CLK]]}]
+      dict set gate_slews $name $master [slowest_slew [concat [dict get $gate_registers $name] [sta_pin $gate GCLK]]]
+      dict set size_offsets $name $master [gate_offset $name]
     }
   }
+  set first_master [lindex $gate_masters 0]
   dict for {name slews} $gate_slews {
     set fitting [dict filter $slews script {master slew} {expr {$slew <= $clock_max_slew}}]
     if {![dict size $fitting]} {
       set fitting [dict create {*}[lrange [lsort -real -stride 2 -index 1 $slews] 0 1]]
       puts "Clock gate $name: no size meets the clock slew, [dict keys $fitting] comes nearest"
     }
-    dict set gate_delays $name [dict filter [dict get $gate_delays $name] script {master delay} {dict exists $fitting $master}]
+    set base [dict get $size_offsets $name $first_master]
+    dict set size_offsets $name [dict map {master offset} [dict filter [dict get $size_offsets $name] script {master offset} {
+      dict exists $fitting $master
+    }] {expr {$offset - $base}}]
   }
-  set buffer_delays {}
-  foreach master [concat {{}} $clock_buffers] {
-    dict for {name nets} $candidates {
-      hang $name [lindex [dict keys $nets] 0] $master
+
+  # hangs
+  set gate_hangs {}
+  dict for {name nets} $candidates {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $first_master]
+    foreach net [dict keys $nets] {
+      foreach buffer_master [concat {{}} $clock_buffers] {
+        dict lappend gate_hangs $name [list $net $buffer_master]
+      }
+    }
+  }
+  set hang_offsets {}
+  set hang_rounds [tcl::mathfunc::max {*}[lmap {name hangs} $gate_hangs {llength $hangs}]]
+  for {set index 0} {$index < $hang_rounds} {incr index} {
+    dict for {name hangs} $gate_hangs {
+      if {$index < [llength $hangs]} {
+        hang $name {*}[lindex $hangs $index]
+      }
     }
     estimate_parasitics -placement
-    dict for {name nets} $candidates {
-      set buffer [dict get $gate_buffers $name]
-      set gate [$block findInst $name]
-      dict set buffer_delays $name $master [expr {$master eq "" ? 0.0 : [arrival [sta_pin $gate CLK]] - [arrival [sta_pin $buffer A]]}]
+    dict for {name hangs} $gate_hangs {
+      if {$index < [llength $hangs]} {
+        dict set hang_offsets $name [lindex $hangs $index] [gate_offset $name]
+      }
     }
   }
 
-  set corrections {}
-  set kept {}
+  # choices
+  # A measured choice counts as measured; the others as the sum of their
+  # hang's and size's offsets. A buffer costs 1 ps against no buffer.
+  set measured {}
+  set chosen {}
   for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set mean [mean_arrival [dict get $gate_registers ""]]
-    set choices {}
-    dict for {name nets} $candidates {
-      set offset [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
-      set masters [dict get $gate_delays $name]
+    dict for {name hangs} $hang_offsets {
       set best ""
-      dict for {net entry} $nets {
-        set net_arrival [arrival [lindex $entry 0]]
-        dict for {buffer_master buffer_delay} [dict get $buffer_delays $name] {
-          dict for {master delay} $masters {
-            # A buffer costs 1 ps against a choice without one.
-            set miss [expr {abs($net_arrival + $buffer_delay + $delay + $offset - $mean) + ($buffer_master ne "")}]
-            if {$best eq "" || $miss < [lindex $best 0]} {
-              set best [list $miss $net $buffer_master $master [expr {$net_arrival + $buffer_delay + $delay + $offset - $mean}]]
-            }
+      dict for {hang hang_offset} $hangs {
+        dict for {master size_offset} [dict get $size_offsets $name] {
+          set choice [list {*}$hang $master]
+          set offset [expr {[dict exists $measured $name $choice] ? [dict get $measured $name $choice] : $hang_offset + $size_offset}]
+          set miss [expr {abs($offset) + ([lindex $hang 1] ne "")}]
+          if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $choice]
           }
         }
       }
-      lassign $best miss net buffer_master master predicted
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-      hang $name $net $buffer_master
-      dict set choices $name [list $net $buffer_master $master $predicted]
+      set choice [lindex $best 1]
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $choice 2]]
+      hang $name {*}[lrange $choice 0 1]
+      dict set chosen $name $choice
     }
     estimate_parasitics -placement
-    set mean [mean_arrival [dict get $gate_registers ""]]
-    dict for {name choice} $choices {
-      set error [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]
-      dict set corrections $name [expr {([dict exists $corrections $name] ? [dict get $corrections $name] : 0.0) + $error - [lindex $choice 3]}]
-      if {![dict exists $kept $name] || abs($error) < abs([lindex [dict get $kept $name] 3])} {
-        dict set kept $name [lreplace $choice 3 3 $error]
-      }
+    set misses {}
+    dict for {name choice} $chosen {
+      dict set measured $name $choice [gate_offset $name]
+      lappend misses [expr {abs([gate_offset $name])}]
     }
+    puts [format "Clock gates, round %d: mean miss %.1f ps, worst %.1f ps" $round \
+      [expr {[tcl::mathop::+ {*}$misses] / [llength $misses]}] [tcl::mathfunc::max {*}$misses]]
   }
 
-  # Each gate keeps the choice of the round in which it came nearest.
-  dict for {name choice} $kept {
-    lassign $choice net buffer_master master
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-    hang $name $net $buffer_master
+  # Each gate keeps its measured choice that came nearest.
+  dict for {name choices} $measured {
+    set choice [lindex [lsort -real -stride 2 -index 1 [dict map {choice offset} $choices {expr {abs($offset)}}]] 0]
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $choice 2]]
+    hang $name {*}[lrange $choice 0 1]
+    dict set chosen $name $choice
   }
   estimate_parasitics -placement
-  set mean [mean_arrival [dict get $gate_registers ""]]
-  dict for {name choice} $kept {
+  dict for {name choice} $chosen {
     lassign $choice net buffer_master master
     if {$buffer_master eq ""} {
       odb::dbNet_destroy [[[dict get $gate_buffers $name] findITerm Y] getNet]
@@ -374,8 +391,7 @@ if {[dict size $candidates]} {
     }
     puts [format "Clock gate %s: %s, %d registers, on %s (depth %d)%s, registers %+.1f ps from the free registers' mean" \
       $name $master [llength [dict get $gate_registers $name]] $net [lindex [dict get $candidates $name $net] 1] \
-      [expr {$buffer_master eq "" ? "" : " through $buffer_master"}] \
-      [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]]
+      [expr {$buffer_master eq "" ? "" : " through $buffer_master"}] [gate_offset $name]]
   }
   detailed_placement
 }
