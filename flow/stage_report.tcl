@@ -68,6 +68,22 @@ foreach corner $corners {
     [apply $spread $all] [llength $port_arrivals] $port_off [llength $gated] [apply $average $gated] \
     [apply $spread $gated] [llength $free] [apply $average $free]]
 }
+
+# Every register must take a clock in each scene that the stage's repair
+# times; one that no clock edge reaches would drop out of it unseen.
+set registers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+    incr registers
+  }
+}
+puts $out "\nRegisters without a clock arrival, of $registers"
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  if {[string match *_* $scene]} {
+    puts $out [format "%-12s %6d" $scene [expr {$registers - [dict size [register_arrivals $scene]]}]]
+  }
+}
 close $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report
