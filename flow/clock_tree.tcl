@@ -41,44 +41,57 @@ if {[llength $gates]} {
   detailed_placement
 }
 
-# clock gate pins off
-# The builder balances a gated branch against the free ones only coarsely.
-# Each gate's CLK leaves the clock, its branch is built on its own, and the
-# gate hangs on the register tree once that is built, at the point whose
-# arrival with the branch's delay meets the registers' mean arrival. A gate
-# behind another gate stays on that gate's branch.
+# gates behind gates
+# A gate on another gate's branch counts as a load of that branch.
 set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
-set gate_roots {}
+set branch_gates {}
 foreach gate $gates {
-  set iterm [$gate findITerm CLK]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getName] in $gated_nets} {
-    puts "Clock gate [$gate getName] is behind another clock gate and stays on its branch"
-    continue
+  set net [[$gate findITerm CLK] getNet]
+  if {$net ne "NULL" && [$net getName] in $gated_nets} {
+    puts "Clock gate [$gate getName] is behind another clock gate"
+  } else {
+    lappend branch_gates [$gate getName]
   }
-  dict set gate_roots [$gate getName] [$net getName]
-  $iterm disconnect
 }
 
 # gated branches
-# Each branch is built under a clock of its own on the gate's output, which
-# goes again once the branch stands.
-estimate_parasitics -placement
-set branch_clocks {}
-set branch_nets {}
-dict for {name root} $gate_roots {
+# Each branch is one level of leaf buffers, so that its gate stands in for
+# a buffer of the level above the leaves when the builder hangs it on the
+# tree. A branch's loads are cut west to east into groups of at most
+# $gate_leaf_loads, each behind a leaf buffer at its centre, and a gate
+# with no more loads than that drives them itself.
+foreach name $branch_gates {
   set gate [$block findInst $name]
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]/GCLK]
-  set clock branch_[llength $branch_clocks]
-  create_clock -name $clock -period [get_property [lindex [all_clocks] 0] period] $pin
-  lappend branch_clocks $clock
-  lappend branch_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-if {[llength $branch_nets]} {
-  clock_tree_synthesis -clk_nets $branch_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none -no_gate_clones
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $gate_leaf_loads} {
+    continue
+  }
+  set groups [expr {([llength $loads] + $gate_leaf_loads - 1) / $gate_leaf_loads}]
+  set loads [lsort -integer -index 1 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_buffer] clkbuf_leaf_[$gated_net getName]_$group]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_[$gated_net getName]_$group]
+    $leaf_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      [lindex $member 0] connect $leaf_net
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
 }
 proc mean_arrival {pins} {
   if {![llength $pins]} {
@@ -92,9 +105,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
     dict lappend gate_registers [clock_gate_ahead $iterm] $pin
   }
-}
-foreach clock $branch_clocks {
-  delete_clock [get_clocks $clock]
 }
 
 # memory clock pins off
@@ -205,193 +215,49 @@ dict for {key iterms} $sram_groups {
 global_connect
 detailed_placement
 
-# clock gates on the register tree
-# A gate may hang on the input net of any buffer from the leaves nearest to
-# it up to the root, directly or through one clock buffer, and may take any
-# size of its kind. Every gate is measured at once, one round for each size
-# (at its first hang) and one for each hang (at the smallest size): its
-# registers' mean arrival against the free registers' at the slow corner.
-# Each gate then takes the hang and size whose sum comes nearest, and two
-# more rounds measure each choice and try the next best where it missed.
+# clock gate sizes
+# The builder hangs each gate where its branch brings the gated registers
+# level with the rest. Each gate then takes the size of its kind that
+# brings its registers' mean arrival nearest the free registers' at the
+# slow corner, of those sizes that meet the clock slew. Every gate is
+# measured at once, one round for each size.
 proc sta_pin {inst pin} {
   get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin
-}
-proc arrival {pin} {
-  get_property $pin arrival_max_rise
-}
-set gate_leaves 4
-set gate_masters [lsort [lmap master [get_lib_cells */ICG*_ASAP7_75t_R] {get_name $master}]]
-set candidates {}
-dict for {name root} $gate_roots {
-  if {![dict exists $gate_registers $name]} {
-    [[$block findInst $name] findITerm CLK] connect [$block findNet $root]
-    puts "Clock gate $name drives no register and goes back on $root"
-    continue
-  }
-  lassign [[$block findInst $name] getLocation] x y
-  set nearest {}
-  dict for {leaf inst} $leaves {
-    if {[dict get $leaf_roots $leaf] eq $root} {
-      lassign [$inst getLocation] leaf_x leaf_y
-      lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $inst]
-    }
-  }
-  set nets {}
-  foreach entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$gate_leaves - 1}]] {
-    set inst [lindex $entry 1]
-    set depth 1
-    while {$inst ne ""} {
-      dict set nets [[[$inst findITerm A] getNet] getName] [list [sta_pin $inst A] $depth]
-      set inst [parent_buffer $inst]
-      incr depth
-    }
-  }
-  dict set candidates $name $nets
-}
-
-# Each gate gets a buffer of its own, used only where it is chosen.
-set gate_buffers {}
-set index 0
-dict for {name nets} $candidates {
-  set gate [$block findInst $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_gate_$index]
-  set net [odb::dbNet_create $block clknet_gate_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}[$gate getLocation]
-  $buffer setPlacementStatus PLACED
-  dict set gate_buffers $name $buffer
-  incr index
-}
-proc hang {name net buffer_master} {
-  set gate [$::block findInst $name]
-  set buffer [dict get $::gate_buffers $name]
-  if {$buffer_master eq ""} {
-    [$buffer findITerm A] disconnect
-    [$gate findITerm CLK] connect [$::block findNet $net]
-  } else {
-    $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
-    [$buffer findITerm A] connect [$::block findNet $net]
-    [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
-  }
 }
 proc slowest_slew {pins} {
   tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]
 }
-
-if {[dict size $candidates]} {
+set sized_gates [lmap name $branch_gates {expr {[dict exists $gate_registers $name] ? $name : [continue]}}]
+if {[llength $sized_gates]} {
   set_propagated_clock [all_clocks]
-  proc gate_offset {name} {
-    expr {[mean_arrival [dict get $::gate_registers $name]] - [mean_arrival [dict get $::gate_registers ""]]}
-  }
-
-  # sizes
-  # Sizes that miss the clock slew are left out, unless no size meets it.
-  dict for {name nets} $candidates {
-    hang $name [lindex [dict keys $nets] 0] ""
-  }
   set size_offsets {}
-  set gate_slews {}
-  foreach master $gate_masters {
-    dict for {name nets} $candidates {
+  foreach master [lsort [lmap master [get_lib_cells */ICG*_ASAP7_75t_R] {get_name $master}]] {
+    foreach name $sized_gates {
       [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
     }
     estimate_parasitics -placement
-    dict for {name nets} $candidates {
-      set gate [$block findInst $name]
-      dict set gate_slews $name $master [slowest_slew [concat [dict get $gate_registers $name] [sta_pin $gate GCLK]]]
-      dict set size_offsets $name $master [gate_offset $name]
-    }
-  }
-  set first_master [lindex $gate_masters 0]
-  dict for {name slews} $gate_slews {
-    set fitting [dict filter $slews script {master slew} {expr {$slew <= $clock_max_slew}}]
-    if {![dict size $fitting]} {
-      set fitting [dict create {*}[lrange [lsort -real -stride 2 -index 1 $slews] 0 1]]
-      puts "Clock gate $name: no size meets the clock slew, [dict keys $fitting] comes nearest"
-    }
-    set base [dict get $size_offsets $name $first_master]
-    dict set size_offsets $name [dict map {master offset} [dict filter [dict get $size_offsets $name] script {master offset} {
-      dict exists $fitting $master
-    }] {expr {$offset - $base}}]
-  }
-
-  # hangs
-  set gate_hangs {}
-  dict for {name nets} $candidates {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $first_master]
-    foreach net [dict keys $nets] {
-      foreach buffer_master [concat {{}} $clock_buffers] {
-        dict lappend gate_hangs $name [list $net $buffer_master]
+    set mean [mean_arrival [dict get $gate_registers ""]]
+    foreach name $sized_gates {
+      set registers [dict get $gate_registers $name]
+      if {[slowest_slew [concat $registers [sta_pin [$block findInst $name] GCLK]]] <= $clock_max_slew} {
+        dict set size_offsets $name $master [expr {[mean_arrival $registers] - $mean}]
       }
     }
   }
-  set hang_offsets {}
-  set hang_rounds [tcl::mathfunc::max {*}[lmap {name hangs} $gate_hangs {llength $hangs}]]
-  for {set index 0} {$index < $hang_rounds} {incr index} {
-    dict for {name hangs} $gate_hangs {
-      if {$index < [llength $hangs]} {
-        hang $name {*}[lindex $hangs $index]
-      }
+  foreach name $sized_gates {
+    if {![dict exists $size_offsets $name]} {
+      puts "Clock gate $name: no size meets the clock slew"
+      continue
     }
-    estimate_parasitics -placement
-    dict for {name hangs} $gate_hangs {
-      if {$index < [llength $hangs]} {
-        dict set hang_offsets $name [lindex $hangs $index] [gate_offset $name]
-      }
-    }
-  }
-
-  # choices
-  # A measured choice counts as measured; the others as the sum of their
-  # hang's and size's offsets. A buffer costs 1 ps against no buffer.
-  set measured {}
-  set chosen {}
-  for {set round 0} {$round < 3} {incr round} {
-    dict for {name hangs} $hang_offsets {
-      set best ""
-      dict for {hang hang_offset} $hangs {
-        dict for {master size_offset} [dict get $size_offsets $name] {
-          set choice [list {*}$hang $master]
-          set offset [expr {[dict exists $measured $name $choice] ? [dict get $measured $name $choice] : $hang_offset + $size_offset}]
-          set miss [expr {abs($offset) + ([lindex $hang 1] ne "")}]
-          if {$best eq "" || $miss < [lindex $best 0]} {
-            set best [list $miss $choice]
-          }
-        }
-      }
-      set choice [lindex $best 1]
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $choice 2]]
-      hang $name {*}[lrange $choice 0 1]
-      dict set chosen $name $choice
-    }
-    estimate_parasitics -placement
-    set misses {}
-    dict for {name choice} $chosen {
-      dict set measured $name $choice [gate_offset $name]
-      lappend misses [expr {abs([gate_offset $name])}]
-    }
-    puts [format "Clock gates, round %d: mean miss %.1f ps, worst %.1f ps" $round \
-      [expr {[tcl::mathop::+ {*}$misses] / [llength $misses]}] [tcl::mathfunc::max {*}$misses]]
-  }
-
-  # Each gate keeps its measured choice that came nearest.
-  dict for {name choices} $measured {
-    set choice [lindex [lsort -real -stride 2 -index 1 [dict map {choice offset} $choices {expr {abs($offset)}}]] 0]
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $choice 2]]
-    hang $name {*}[lrange $choice 0 1]
-    dict set chosen $name $choice
+    set master [lindex [lsort -real -stride 2 -index 1 [dict map {master offset} [dict get $size_offsets $name] {expr {abs($offset)}}]] 0]
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
   estimate_parasitics -placement
-  dict for {name choice} $chosen {
-    lassign $choice net buffer_master master
-    if {$buffer_master eq ""} {
-      odb::dbNet_destroy [[[dict get $gate_buffers $name] findITerm Y] getNet]
-      odb::dbInst_destroy [dict get $gate_buffers $name]
-    }
-    puts [format "Clock gate %s: %s, %d registers, on %s (depth %d)%s, registers %+.1f ps from the free registers' mean" \
-      $name $master [llength [dict get $gate_registers $name]] $net [lindex [dict get $candidates $name $net] 1] \
-      [expr {$buffer_master eq "" ? "" : " through $buffer_master"}] [gate_offset $name]]
+  set mean [mean_arrival [dict get $gate_registers ""]]
+  foreach name $sized_gates {
+    puts [format "Clock gate %s: %s, %d registers, %+.1f ps from the free registers' mean" $name \
+      [[[$block findInst $name] getMaster] getName] [llength [dict get $gate_registers $name]] \
+      [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]]
   }
   detailed_placement
 }
@@ -444,9 +310,12 @@ proc register_clock_pins {} {
   }
   return $pins
 }
+# The chain is walked only while the register (or the chain buffer below)
+# is its net's one load: a late register on a shared leaf net once took the
+# root buffer of the whole strip tree with it.
 proc chain_buffer {iterm} {
   set net [$iterm getNet]
-  while {$net ne "NULL"} {
+  while {$net ne "NULL" && [$net getITermCount] == 2 && [$net getBTermCount] == 0} {
     set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {

@@ -40,6 +40,10 @@ set min_clock_layer M4
 set sram_clock_pins {clk wclk rclk}
 set sram_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_lead 2
+# A clock gate drives at most this many loads itself, and more through leaf
+# buffers, each with as many at most.
+set gate_leaf_loads 28
+set gate_leaf_buffer BUFx12_ASAP7_75t_R
 
 # timing repair (ps)
 set setup_margin 10
