@@ -93,6 +93,7 @@ foreach name $branch_gates {
     $buffer setPlacementStatus PLACED
   }
 }
+
 proc mean_arrival {pins} {
   if {![llength $pins]} {
     return 0.0
@@ -342,7 +343,7 @@ foreach pin $register_pins {
 }
 set mean_arrival [expr {$total / [llength $register_pins]}]
 set clock_branch_tolerance 17.0
-# Gated registers keep their branches, which the gates' own balance set.
+# Gated registers keep their branches, which the gates' sizes balanced.
 set gated_pins {}
 dict for {name pins} $gate_registers {
   if {$name ne ""} {
