@@ -248,10 +248,34 @@ if {[llength $sized_gates]} {
   foreach name $sized_gates {
     if {![dict exists $size_offsets $name]} {
       puts "Clock gate $name: no size meets the clock slew"
+      dict unset size_offsets $name
       continue
     }
     set master [lindex [lsort -real -stride 2 -index 1 [dict map {master offset} [dict get $size_offsets $name] {expr {abs($offset)}}]] 0]
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+
+  # Sized together, the gates load the tree otherwise than in the rounds
+  # above. Two more rounds measure each gate at its size and move it by
+  # the difference that the rounds found between sizes, where that helps.
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_arrival [dict get $gate_registers ""]]
+    dict for {name offsets} $size_offsets {
+      set gate [$block findInst $name]
+      set current [[$gate getMaster] getName]
+      set measured [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]
+      set best $current
+      set best_miss [expr {abs($measured)}]
+      dict for {master offset} $offsets {
+        set miss [expr {abs($measured + $offset - [dict get $offsets $current])}]
+        if {$miss < $best_miss - 1.0} {
+          set best $master
+          set best_miss $miss
+        }
+      }
+      $gate swapMaster [[ord::get_db] findMaster $best]
+    }
   }
   estimate_parasitics -placement
   set mean [mean_arrival [dict get $gate_registers ""]]
