@@ -2,6 +2,7 @@
 source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
+source flow/clocking.tcl
 read_db $build_dir/9_detail_place.odb
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
@@ -9,10 +10,107 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+set block [ord::get_db_block]
+
+# clock gates at their registers
+# Each gate stands at the centre of the registers that it drives.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if {$loads} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] [expr {$sum_y / $loads - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  lappend gates $inst
+}
+if {[llength $gates]} {
+  detailed_placement
+}
+
+# gates behind gates
+# A gate on another gate's branch counts as a load of that branch.
+set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+set branch_gates {}
+foreach gate $gates {
+  set net [[$gate findITerm CLK] getNet]
+  if {$net ne "NULL" && [$net getName] in $gated_nets} {
+    puts "Clock gate [$gate getName] is behind another clock gate"
+  } else {
+    lappend branch_gates [$gate getName]
+  }
+}
+
+# gated branches
+# Each branch is one level of leaf buffers, so that its gate stands in for
+# a buffer of the level above the leaves when the builder hangs it on the
+# tree. A branch's loads are cut west to east into groups of at most
+# $gate_leaf_loads, each behind a leaf buffer at its centre, and a gate
+# with no more loads than that drives them itself.
+foreach name $branch_gates {
+  set gate [$block findInst $name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $gate_leaf_loads} {
+    continue
+  }
+  set groups [expr {([llength $loads] + $gate_leaf_loads - 1) / $gate_leaf_loads}]
+  set loads [lsort -integer -index 1 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_buffer] clkbuf_leaf_[$gated_net getName]_$group]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_[$gated_net getName]_$group]
+    $leaf_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      [lindex $member 0] connect $leaf_net
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc mean_arrival {pins} {
+  if {![llength $pins]} {
+    return 0.0
+  }
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}
+}
+set gate_registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend gate_registers [clock_gate_ahead $iterm] $pin
+  }
+}
+
 # memory clock pins off
 # The builder would give the memories a tree of their own that runs well
 # ahead of the registers, so their pins leave the clock until it is built.
-set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
@@ -118,6 +216,77 @@ dict for {key iterms} $sram_groups {
 global_connect
 detailed_placement
 
+# clock gate sizes
+# The builder hangs each gate where its branch brings the gated registers
+# level with the rest. Each gate then takes the size of its kind that
+# brings its registers' mean arrival nearest the free registers' at the
+# slow corner, of those sizes that meet the clock slew. Every gate is
+# measured at once, one round for each size.
+proc sta_pin {inst pin} {
+  get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin
+}
+proc slowest_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]
+}
+set sized_gates [lmap name $branch_gates {expr {[dict exists $gate_registers $name] ? $name : [continue]}}]
+if {[llength $sized_gates]} {
+  set_propagated_clock [all_clocks]
+  set size_offsets {}
+  foreach master [lsort [lmap master [get_lib_cells */ICG*_ASAP7_75t_R] {get_name $master}]] {
+    foreach name $sized_gates {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    set mean [mean_arrival [dict get $gate_registers ""]]
+    foreach name $sized_gates {
+      set registers [dict get $gate_registers $name]
+      if {[slowest_slew [concat $registers [sta_pin [$block findInst $name] GCLK]]] <= $clock_max_slew} {
+        dict set size_offsets $name $master [expr {[mean_arrival $registers] - $mean}]
+      }
+    }
+  }
+  foreach name $sized_gates {
+    if {![dict exists $size_offsets $name]} {
+      puts "Clock gate $name: no size meets the clock slew"
+      dict unset size_offsets $name
+      continue
+    }
+    set master [lindex [lsort -real -stride 2 -index 1 [dict map {master offset} [dict get $size_offsets $name] {expr {abs($offset)}}]] 0]
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+
+  # Sized together, the gates load the tree otherwise than in the rounds
+  # above. Two more rounds measure each gate at its size and move it by
+  # the difference that the rounds found between sizes, where that helps.
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_arrival [dict get $gate_registers ""]]
+    dict for {name offsets} $size_offsets {
+      set gate [$block findInst $name]
+      set current [[$gate getMaster] getName]
+      set measured [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]
+      set best $current
+      set best_miss [expr {abs($measured)}]
+      dict for {master offset} $offsets {
+        set miss [expr {abs($measured + $offset - [dict get $offsets $current])}]
+        if {$miss < $best_miss - 1.0} {
+          set best $master
+          set best_miss $miss
+        }
+      }
+      $gate swapMaster [[ord::get_db] findMaster $best]
+    }
+  }
+  estimate_parasitics -placement
+  set mean [mean_arrival [dict get $gate_registers ""]]
+  foreach name $sized_gates {
+    puts [format "Clock gate %s: %s, %d registers, %+.1f ps from the free registers' mean" $name \
+      [[[$block findInst $name] getMaster] getName] [llength [dict get $gate_registers $name]] \
+      [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]]
+  }
+  detailed_placement
+}
+
 # partition clock pins
 # A partition's own tree is timed in its view with both levels' derates on
 # its branch, which its input hold pays for. Each partition clock pin moves
@@ -166,9 +335,12 @@ proc register_clock_pins {} {
   }
   return $pins
 }
+# The chain is walked only while the register (or the chain buffer below)
+# is its net's one load: a late register on a shared leaf net once took the
+# root buffer of the whole strip tree with it.
 proc chain_buffer {iterm} {
   set net [$iterm getNet]
-  while {$net ne "NULL"} {
+  while {$net ne "NULL" && [$net getITermCount] == 2 && [$net getBTermCount] == 0} {
     set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
@@ -195,7 +367,19 @@ foreach pin $register_pins {
 }
 set mean_arrival [expr {$total / [llength $register_pins]}]
 set clock_branch_tolerance 17.0
+# Gated registers keep their branches, which the gates' sizes balanced.
+set gated_pins {}
+dict for {name pins} $gate_registers {
+  if {$name ne ""} {
+    foreach pin $pins {
+      dict set gated_pins [get_full_name $pin] 1
+    }
+  }
+}
 foreach pin $register_pins {
+  if {[dict exists $gated_pins [get_full_name $pin]]} {
+    continue
+  }
   set iterm [$block findITerm [get_full_name $pin]]
   while {[clock_arrival $pin] - $mean_arrival > $clock_branch_tolerance} {
     set buffer [chain_buffer $iterm]
