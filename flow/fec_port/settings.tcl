@@ -5,13 +5,14 @@ set hard_blocks {}
 
 # outline
 # The outline comes from the routed cell area, not from a growth guess. The
-# routed layout R18 held 8,770 um2 of cells, taps and register files. At 48%
-# routed utilization that needs a core of 18,270 um2, and a 1:2 core of whole
-# sites (0.054 um) and rows (0.27 um) is 95.04 x 192.24 um (1,760 sites by
-# 712 rows, 48.0%). With the 1.08 um core margin (four rows, twenty sites)
-# the die is 97.2 x 194.4 um, exactly 1:2.
-set die_width 97.2
-set die_height 194.4
+# first routed layout of the clock-gated RTL (R41) held 8,584 um2 of cells,
+# taps and register files, 47.0% of release 1.2's core. At 48% routed
+# utilization that needs a core of 17,883 um2, and a 1:2 core of whole sites
+# (0.054 um) and rows (0.27 um) is 93.96 x 190.08 um (1,740 sites by 704
+# rows, 48.1%). With the 1.08 um core margin (four rows, twenty sites) the
+# die is 96.12 x 192.24 um, exactly 1:2.
+set die_width 96.12
+set die_height 192.24
 set core_margin 1.08
 
 # routing
@@ -45,8 +46,8 @@ set sram_grid_halo 1.0
 # partition, where the partition routes no M6 signal. Each strap pair with
 # its spacing to the next wire takes 12 of the 84.4 M6 tracks (0.064 um
 # pitch) in a 5.4 um pitch, so 72.4 / 84.4 = 85.8% of the band's tracks stay
-# free. A third of the partition's 3,037 M6 tracks (194.4 / 0.064) is 1,012,
-# so the band is 1,012 x 0.064 / 0.858 = 75.5 um high.
+# free. A third of the partition's 3,004 M6 tracks (192.24 / 0.064) is 1,001,
+# so the band is 1,001 x 0.064 / 0.858 = 74.7 um high.
 set m6_track_pitch 0.064
 set m6_free_share [expr {1.0 - 12 * $m6_track_pitch / $strap_pitch}]
 set m6_band_height [expr {$die_height / 3.0 / $m6_free_share}]
