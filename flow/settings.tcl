@@ -46,6 +46,11 @@ set gate_leaf_loads 28
 set gate_leaf_buffer BUFx12_ASAP7_75t_R
 
 # timing repair (ps)
+# Sign-off asks 47 ps of setup at SS in function (5% of the period), gating
+# checks included, and the flow's estimates can read a few ps better than
+# sign-off's extraction, so the setup repair aims at 55 ps. The hold repair
+# may spend setup down to 10 ps.
+set setup_target 55
 set setup_margin 10
 set hold_margin 10
 # Whether the hold repair aims at its margin and pads no end that meets it,
