@@ -277,6 +277,62 @@ if {[llength $sized_gates]} {
       $gate swapMaster [[ord::get_db] findMaster $best]
     }
   }
+
+  # late gates
+  # A gate whose registers stay later than the tolerance at every size
+  # moves one level up the tree, behind a clock buffer of its own beside the
+  # buffer that fed it, where one of the buffer kinds brings it nearer.
+  estimate_parasitics -placement
+  set mean [mean_arrival [dict get $gate_registers ""]]
+  set late {}
+  foreach name $sized_gates {
+    set offset [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$offset > $gate_tolerance && $driver ne "" && [[$driver getMaster] getName] in $clock_buffers} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_gate_[llength $late]]
+      set feed [odb::dbNet_create $block clknet_gate_[llength $late]]
+      $feed setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $feed
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      dict set late $name [list $net $buffer $offset {}]
+    }
+  }
+  foreach master $clock_buffers {
+    dict for {name entry} $late {
+      lassign $entry net buffer
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      [[$block findInst $name] findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+    set mean [mean_arrival [dict get $gate_registers ""]]
+    dict for {name entry} $late {
+      lassign $entry net buffer best best_master
+      set offset [expr {[mean_arrival [dict get $gate_registers $name]] - $mean}]
+      if {abs($offset) < abs($best)} {
+        dict set late $name [list $net $buffer $offset $master]
+      }
+    }
+  }
+  dict for {name entry} $late {
+    lassign $entry net buffer best master
+    if {$master eq ""} {
+      [[$block findInst $name] findITerm CLK] connect $net
+      odb::dbNet_destroy [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+    } else {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      puts "Clock gate $name: one level up behind $master"
+    }
+  }
+
   estimate_parasitics -placement
   set mean [mean_arrival [dict get $gate_registers ""]]
   foreach name $sized_gates {

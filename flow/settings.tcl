@@ -44,6 +44,9 @@ set sram_clock_lead 2
 # buffers, each with as many at most.
 set gate_leaf_loads 28
 set gate_leaf_buffer BUFx12_ASAP7_75t_R
+# A gate whose registers come later than the free registers by more than
+# this moves up the tree.
+set gate_tolerance 8.0
 
 # timing repair (ps)
 set setup_margin 10
