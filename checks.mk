@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 # the test command of the README
 # The stages run side by side, so that the two mutant checks fit in CI's
 # time; each stage still fails the target.
-CI_STAGES := function-checks ci-flow early-checks check-floorplan-fails check-fails check-xprop check-xbar
+CI_STAGES := function-checks ci-flow early-checks check-floorplan-fails check-unclocked-fails check-fails check-xprop check-xbar
 ci: model-test
 	$(MAKE) -j 4 THREADS=4 $(CI_STAGES)
 	@echo "ci: all stages passed"
@@ -190,3 +190,15 @@ signoff:
 	  check-flat-timing check-floorplan-routed; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
 	done; exit $$status
+
+# Enable duty of the register groups in the workload run (doc/plan.rst,
+# Power): power-duty prices the candidate groups from release 1.2's sign-off
+# power reports (make signoff at c95c5ea), power-gates measures the gates
+# that the synthesized netlists hold.
+.PHONY: power-duty power-gates
+power-duty:
+	@mkdir -p build/checks
+	python3 scripts/enable_duty.py | tee build/checks/enable_duty.txt
+power-gates: build/fec_port/synth.v build/crozon_fec/synth.v
+	@mkdir -p build/checks
+	python3 scripts/enable_duty.py --gates | tee build/checks/enable_duty_gates.txt
