@@ -81,117 +81,114 @@ load_ff = 10
 # Bump feed points on the M9 straps under each pad, written by
 # scripts/power_sources.py from flow/crozon_fec/bumps.tcl.
 sources.VDD = [
-  ["M9", 37.9, 13.62], ["M9", 37.9, 7.62], ["M9", 27.9, 13.62], ["M9", 27.9, 7.62],
-  ["M9", 87.9, 13.62], ["M9", 87.9, 7.62], ["M9", 77.9, 13.62], ["M9", 77.9, 7.62],
-  ["M9", 137.9, 13.62], ["M9", 137.9, 7.62], ["M9", 127.9, 13.62], ["M9", 127.9, 7.62],
-  ["M9", 187.9, 13.62], ["M9", 187.9, 7.62], ["M9", 177.9, 13.62], ["M9", 177.9, 7.62],
-  ["M9", 237.9, 13.62], ["M9", 237.9, 7.62], ["M9", 227.9, 13.62], ["M9", 227.9, 7.62],
-  ["M9", 287.9, 13.62], ["M9", 287.9, 7.62], ["M9", 277.9, 13.62], ["M9", 277.9, 7.62],
-  ["M9", 337.9, 13.62], ["M9", 337.9, 7.62], ["M9", 327.9, 13.62], ["M9", 327.9, 7.62],
-  ["M9", 387.9, 13.62], ["M9", 387.9, 7.62], ["M9", 377.9, 13.62], ["M9", 377.9, 7.62],
-  ["M9", 37.9, 67.62], ["M9", 37.9, 61.62], ["M9", 37.9, 55.62], ["M9", 27.9, 67.62],
-  ["M9", 27.9, 61.62], ["M9", 27.9, 55.62], ["M9", 87.9, 67.62], ["M9", 87.9, 61.62],
-  ["M9", 87.9, 55.62], ["M9", 77.9, 67.62], ["M9", 77.9, 61.62], ["M9", 77.9, 55.62],
-  ["M9", 137.9, 67.62], ["M9", 137.9, 61.62], ["M9", 137.9, 55.62], ["M9", 127.9, 67.62],
-  ["M9", 127.9, 61.62], ["M9", 127.9, 55.62], ["M9", 187.9, 67.62], ["M9", 187.9, 61.62],
-  ["M9", 187.9, 55.62], ["M9", 177.9, 67.62], ["M9", 177.9, 61.62], ["M9", 177.9, 55.62],
-  ["M9", 237.9, 67.62], ["M9", 237.9, 61.62], ["M9", 237.9, 55.62], ["M9", 227.9, 67.62],
-  ["M9", 227.9, 61.62], ["M9", 227.9, 55.62], ["M9", 287.9, 67.62], ["M9", 287.9, 61.62],
-  ["M9", 287.9, 55.62], ["M9", 277.9, 67.62], ["M9", 277.9, 61.62], ["M9", 277.9, 55.62],
-  ["M9", 337.9, 67.62], ["M9", 337.9, 61.62], ["M9", 337.9, 55.62], ["M9", 327.9, 67.62],
-  ["M9", 327.9, 61.62], ["M9", 327.9, 55.62], ["M9", 387.9, 67.62], ["M9", 387.9, 61.62],
-  ["M9", 387.9, 55.62], ["M9", 377.9, 67.62], ["M9", 377.9, 61.62], ["M9", 377.9, 55.62],
-  ["M9", 37.9, 115.62], ["M9", 37.9, 109.62], ["M9", 37.9, 103.62], ["M9", 27.9, 115.62],
-  ["M9", 27.9, 109.62], ["M9", 27.9, 103.62], ["M9", 87.9, 115.62], ["M9", 87.9, 109.62],
-  ["M9", 87.9, 103.62], ["M9", 77.9, 115.62], ["M9", 77.9, 109.62], ["M9", 77.9, 103.62],
-  ["M9", 137.9, 115.62], ["M9", 137.9, 109.62], ["M9", 137.9, 103.62], ["M9", 127.9, 115.62],
-  ["M9", 127.9, 109.62], ["M9", 127.9, 103.62], ["M9", 187.9, 115.62], ["M9", 187.9, 109.62],
-  ["M9", 187.9, 103.62], ["M9", 177.9, 115.62], ["M9", 177.9, 109.62], ["M9", 177.9, 103.62],
-  ["M9", 237.9, 115.62], ["M9", 237.9, 109.62], ["M9", 237.9, 103.62], ["M9", 227.9, 115.62],
-  ["M9", 227.9, 109.62], ["M9", 227.9, 103.62], ["M9", 287.9, 115.62], ["M9", 287.9, 109.62],
-  ["M9", 287.9, 103.62], ["M9", 277.9, 115.62], ["M9", 277.9, 109.62], ["M9", 277.9, 103.62],
-  ["M9", 337.9, 115.62], ["M9", 337.9, 109.62], ["M9", 337.9, 103.62], ["M9", 327.9, 115.62],
-  ["M9", 327.9, 109.62], ["M9", 327.9, 103.62], ["M9", 387.9, 115.62], ["M9", 387.9, 109.62],
-  ["M9", 387.9, 103.62], ["M9", 377.9, 115.62], ["M9", 377.9, 109.62], ["M9", 377.9, 103.62],
-  ["M9", 37.9, 163.62], ["M9", 37.9, 157.62], ["M9", 27.9, 163.62], ["M9", 27.9, 157.62],
-  ["M9", 87.9, 163.62], ["M9", 87.9, 157.62], ["M9", 77.9, 163.62], ["M9", 77.9, 157.62],
-  ["M9", 137.9, 163.62], ["M9", 137.9, 157.62], ["M9", 127.9, 163.62], ["M9", 127.9, 157.62],
-  ["M9", 187.9, 163.62], ["M9", 187.9, 157.62], ["M9", 177.9, 163.62], ["M9", 177.9, 157.62],
-  ["M9", 237.9, 163.62], ["M9", 237.9, 157.62], ["M9", 227.9, 163.62], ["M9", 227.9, 157.62],
-  ["M9", 287.9, 163.62], ["M9", 287.9, 157.62], ["M9", 277.9, 163.62], ["M9", 277.9, 157.62],
-  ["M9", 337.9, 163.62], ["M9", 337.9, 157.62], ["M9", 327.9, 163.62], ["M9", 327.9, 157.62],
-  ["M9", 387.9, 163.62], ["M9", 387.9, 157.62], ["M9", 377.9, 163.62], ["M9", 377.9, 157.62],
-  ["M9", 37.9, 217.62], ["M9", 37.9, 211.62], ["M9", 37.9, 205.62], ["M9", 27.9, 217.62],
-  ["M9", 27.9, 211.62], ["M9", 27.9, 205.62], ["M9", 87.9, 217.62], ["M9", 87.9, 211.62],
-  ["M9", 87.9, 205.62], ["M9", 77.9, 217.62], ["M9", 77.9, 211.62], ["M9", 77.9, 205.62],
-  ["M9", 137.9, 217.62], ["M9", 137.9, 211.62], ["M9", 137.9, 205.62], ["M9", 127.9, 217.62],
-  ["M9", 127.9, 211.62], ["M9", 127.9, 205.62], ["M9", 187.9, 217.62], ["M9", 187.9, 211.62],
-  ["M9", 187.9, 205.62], ["M9", 177.9, 217.62], ["M9", 177.9, 211.62], ["M9", 177.9, 205.62],
-  ["M9", 237.9, 217.62], ["M9", 237.9, 211.62], ["M9", 237.9, 205.62], ["M9", 227.9, 217.62],
-  ["M9", 227.9, 211.62], ["M9", 227.9, 205.62], ["M9", 287.9, 217.62], ["M9", 287.9, 211.62],
-  ["M9", 287.9, 205.62], ["M9", 277.9, 217.62], ["M9", 277.9, 211.62], ["M9", 277.9, 205.62],
-  ["M9", 337.9, 217.62], ["M9", 337.9, 211.62], ["M9", 337.9, 205.62], ["M9", 327.9, 217.62],
-  ["M9", 327.9, 211.62], ["M9", 327.9, 205.62], ["M9", 387.9, 217.62], ["M9", 387.9, 211.62],
-  ["M9", 387.9, 205.62], ["M9", 377.9, 217.62], ["M9", 377.9, 211.62], ["M9", 377.9, 205.62],
+  ["M9", 35.74, 12.54], ["M9", 35.74, 6.54], ["M9", 25.74, 12.54], ["M9", 25.74, 6.54],
+  ["M9", 85.74, 12.54], ["M9", 85.74, 6.54], ["M9", 75.74, 12.54], ["M9", 75.74, 6.54],
+  ["M9", 135.74, 12.54], ["M9", 135.74, 6.54], ["M9", 125.74, 12.54], ["M9", 125.74, 6.54],
+  ["M9", 185.74, 12.54], ["M9", 185.74, 6.54], ["M9", 175.74, 12.54], ["M9", 175.74, 6.54],
+  ["M9", 235.74, 12.54], ["M9", 235.74, 6.54], ["M9", 225.74, 12.54], ["M9", 225.74, 6.54],
+  ["M9", 285.74, 12.54], ["M9", 285.74, 6.54], ["M9", 275.74, 12.54], ["M9", 275.74, 6.54],
+  ["M9", 335.74, 12.54], ["M9", 335.74, 6.54], ["M9", 325.74, 12.54], ["M9", 325.74, 6.54],
+  ["M9", 385.74, 12.54], ["M9", 385.74, 6.54], ["M9", 375.74, 12.54], ["M9", 375.74, 6.54],
+  ["M9", 35.74, 66.54], ["M9", 35.74, 60.54], ["M9", 35.74, 54.54], ["M9", 25.74, 66.54],
+  ["M9", 25.74, 60.54], ["M9", 25.74, 54.54], ["M9", 85.74, 66.54], ["M9", 85.74, 60.54],
+  ["M9", 85.74, 54.54], ["M9", 75.74, 66.54], ["M9", 75.74, 60.54], ["M9", 75.74, 54.54],
+  ["M9", 135.74, 66.54], ["M9", 135.74, 60.54], ["M9", 135.74, 54.54], ["M9", 125.74, 66.54],
+  ["M9", 125.74, 60.54], ["M9", 125.74, 54.54], ["M9", 185.74, 66.54], ["M9", 185.74, 60.54],
+  ["M9", 185.74, 54.54], ["M9", 175.74, 66.54], ["M9", 175.74, 60.54], ["M9", 175.74, 54.54],
+  ["M9", 235.74, 66.54], ["M9", 235.74, 60.54], ["M9", 235.74, 54.54], ["M9", 225.74, 66.54],
+  ["M9", 225.74, 60.54], ["M9", 225.74, 54.54], ["M9", 285.74, 66.54], ["M9", 285.74, 60.54],
+  ["M9", 285.74, 54.54], ["M9", 275.74, 66.54], ["M9", 275.74, 60.54], ["M9", 275.74, 54.54],
+  ["M9", 335.74, 66.54], ["M9", 335.74, 60.54], ["M9", 335.74, 54.54], ["M9", 325.74, 66.54],
+  ["M9", 325.74, 60.54], ["M9", 325.74, 54.54], ["M9", 385.74, 66.54], ["M9", 385.74, 60.54],
+  ["M9", 385.74, 54.54], ["M9", 375.74, 66.54], ["M9", 375.74, 60.54], ["M9", 375.74, 54.54],
+  ["M9", 35.74, 114.54], ["M9", 35.74, 108.54], ["M9", 35.74, 102.54], ["M9", 25.74, 114.54],
+  ["M9", 25.74, 108.54], ["M9", 25.74, 102.54], ["M9", 85.74, 114.54], ["M9", 85.74, 108.54],
+  ["M9", 85.74, 102.54], ["M9", 75.74, 114.54], ["M9", 75.74, 108.54], ["M9", 75.74, 102.54],
+  ["M9", 135.74, 114.54], ["M9", 135.74, 108.54], ["M9", 135.74, 102.54], ["M9", 125.74, 114.54],
+  ["M9", 125.74, 108.54], ["M9", 125.74, 102.54], ["M9", 185.74, 114.54], ["M9", 185.74, 108.54],
+  ["M9", 185.74, 102.54], ["M9", 175.74, 114.54], ["M9", 175.74, 108.54], ["M9", 175.74, 102.54],
+  ["M9", 235.74, 114.54], ["M9", 235.74, 108.54], ["M9", 235.74, 102.54], ["M9", 225.74, 114.54],
+  ["M9", 225.74, 108.54], ["M9", 225.74, 102.54], ["M9", 285.74, 114.54], ["M9", 285.74, 108.54],
+  ["M9", 285.74, 102.54], ["M9", 275.74, 114.54], ["M9", 275.74, 108.54], ["M9", 275.74, 102.54],
+  ["M9", 335.74, 114.54], ["M9", 335.74, 108.54], ["M9", 335.74, 102.54], ["M9", 325.74, 114.54],
+  ["M9", 325.74, 108.54], ["M9", 325.74, 102.54], ["M9", 385.74, 114.54], ["M9", 385.74, 108.54],
+  ["M9", 385.74, 102.54], ["M9", 375.74, 114.54], ["M9", 375.74, 108.54], ["M9", 375.74, 102.54],
+  ["M9", 35.74, 162.54], ["M9", 35.74, 156.54], ["M9", 25.74, 162.54], ["M9", 25.74, 156.54],
+  ["M9", 85.74, 162.54], ["M9", 85.74, 156.54], ["M9", 75.74, 162.54], ["M9", 75.74, 156.54],
+  ["M9", 135.74, 162.54], ["M9", 135.74, 156.54], ["M9", 125.74, 162.54], ["M9", 125.74, 156.54],
+  ["M9", 185.74, 162.54], ["M9", 185.74, 156.54], ["M9", 175.74, 162.54], ["M9", 175.74, 156.54],
+  ["M9", 235.74, 162.54], ["M9", 235.74, 156.54], ["M9", 225.74, 162.54], ["M9", 225.74, 156.54],
+  ["M9", 285.74, 162.54], ["M9", 285.74, 156.54], ["M9", 275.74, 162.54], ["M9", 275.74, 156.54],
+  ["M9", 335.74, 162.54], ["M9", 335.74, 156.54], ["M9", 325.74, 162.54], ["M9", 325.74, 156.54],
+  ["M9", 385.74, 162.54], ["M9", 385.74, 156.54], ["M9", 375.74, 162.54], ["M9", 375.74, 156.54],
+  ["M9", 35.74, 216.54], ["M9", 35.74, 210.54], ["M9", 35.74, 204.54], ["M9", 25.74, 216.54],
+  ["M9", 25.74, 210.54], ["M9", 25.74, 204.54], ["M9", 85.74, 216.54], ["M9", 85.74, 210.54],
+  ["M9", 85.74, 204.54], ["M9", 75.74, 216.54], ["M9", 75.74, 210.54], ["M9", 75.74, 204.54],
+  ["M9", 135.74, 216.54], ["M9", 135.74, 210.54], ["M9", 135.74, 204.54], ["M9", 125.74, 216.54],
+  ["M9", 125.74, 210.54], ["M9", 125.74, 204.54], ["M9", 185.74, 216.54], ["M9", 185.74, 210.54],
+  ["M9", 185.74, 204.54], ["M9", 175.74, 216.54], ["M9", 175.74, 210.54], ["M9", 175.74, 204.54],
+  ["M9", 235.74, 216.54], ["M9", 235.74, 210.54], ["M9", 235.74, 204.54], ["M9", 225.74, 216.54],
+  ["M9", 225.74, 210.54], ["M9", 225.74, 204.54], ["M9", 285.74, 216.54], ["M9", 285.74, 210.54],
+  ["M9", 285.74, 204.54], ["M9", 275.74, 216.54], ["M9", 275.74, 210.54], ["M9", 275.74, 204.54],
+  ["M9", 335.74, 216.54], ["M9", 335.74, 210.54], ["M9", 335.74, 204.54], ["M9", 325.74, 216.54],
+  ["M9", 325.74, 210.54], ["M9", 325.74, 204.54], ["M9", 385.74, 216.54], ["M9", 385.74, 210.54],
+  ["M9", 385.74, 204.54], ["M9", 375.74, 216.54], ["M9", 375.74, 210.54], ["M9", 375.74, 204.54],
 ]
 sources.VSS = [
-  ["M9", 62.9, 40.62], ["M9", 62.9, 34.62], ["M9", 62.9, 28.62], ["M9", 52.9, 40.62],
-  ["M9", 52.9, 34.62], ["M9", 52.9, 28.62], ["M9", 112.9, 40.62], ["M9", 112.9, 34.62],
-  ["M9", 112.9, 28.62], ["M9", 102.9, 40.62], ["M9", 102.9, 34.62], ["M9", 102.9, 28.62],
-  ["M9", 162.9, 40.62], ["M9", 162.9, 34.62], ["M9", 162.9, 28.62], ["M9", 152.9, 40.62],
-  ["M9", 152.9, 34.62], ["M9", 152.9, 28.62], ["M9", 212.9, 40.62], ["M9", 212.9, 34.62],
-  ["M9", 212.9, 28.62], ["M9", 202.9, 40.62], ["M9", 202.9, 34.62], ["M9", 202.9, 28.62],
-  ["M9", 262.9, 40.62], ["M9", 262.9, 34.62], ["M9", 262.9, 28.62], ["M9", 252.9, 40.62],
-  ["M9", 252.9, 34.62], ["M9", 252.9, 28.62], ["M9", 312.9, 40.62], ["M9", 312.9, 34.62],
-  ["M9", 312.9, 28.62], ["M9", 302.9, 40.62], ["M9", 302.9, 34.62], ["M9", 302.9, 28.62],
-  ["M9", 362.9, 40.62], ["M9", 362.9, 34.62], ["M9", 362.9, 28.62], ["M9", 352.9, 40.62],
-  ["M9", 352.9, 34.62], ["M9", 352.9, 28.62], ["M9", 412.9, 40.62], ["M9", 412.9, 34.62],
-  ["M9", 412.9, 28.62], ["M9", 402.9, 40.62], ["M9", 402.9, 34.62], ["M9", 402.9, 28.62],
-  ["M9", 62.9, 88.62], ["M9", 62.9, 82.62], ["M9", 52.9, 88.62], ["M9", 52.9, 82.62],
-  ["M9", 112.9, 88.62], ["M9", 112.9, 82.62], ["M9", 102.9, 88.62], ["M9", 102.9, 82.62],
-  ["M9", 162.9, 88.62], ["M9", 162.9, 82.62], ["M9", 152.9, 88.62], ["M9", 152.9, 82.62],
-  ["M9", 212.9, 88.62], ["M9", 212.9, 82.62], ["M9", 202.9, 88.62], ["M9", 202.9, 82.62],
-  ["M9", 262.9, 88.62], ["M9", 262.9, 82.62], ["M9", 252.9, 88.62], ["M9", 252.9, 82.62],
-  ["M9", 312.9, 88.62], ["M9", 312.9, 82.62], ["M9", 302.9, 88.62], ["M9", 302.9, 82.62],
-  ["M9", 362.9, 88.62], ["M9", 362.9, 82.62], ["M9", 352.9, 88.62], ["M9", 352.9, 82.62],
-  ["M9", 412.9, 88.62], ["M9", 412.9, 82.62], ["M9", 402.9, 88.62], ["M9", 402.9, 82.62],
-  ["M9", 62.9, 142.62], ["M9", 62.9, 136.62], ["M9", 62.9, 130.62], ["M9", 52.9, 142.62],
-  ["M9", 52.9, 136.62], ["M9", 52.9, 130.62], ["M9", 112.9, 142.62], ["M9", 112.9, 136.62],
-  ["M9", 112.9, 130.62], ["M9", 102.9, 142.62], ["M9", 102.9, 136.62], ["M9", 102.9, 130.62],
-  ["M9", 162.9, 142.62], ["M9", 162.9, 136.62], ["M9", 162.9, 130.62], ["M9", 152.9, 142.62],
-  ["M9", 152.9, 136.62], ["M9", 152.9, 130.62], ["M9", 212.9, 142.62], ["M9", 212.9, 136.62],
-  ["M9", 212.9, 130.62], ["M9", 202.9, 142.62], ["M9", 202.9, 136.62], ["M9", 202.9, 130.62],
-  ["M9", 262.9, 142.62], ["M9", 262.9, 136.62], ["M9", 262.9, 130.62], ["M9", 252.9, 142.62],
-  ["M9", 252.9, 136.62], ["M9", 252.9, 130.62], ["M9", 312.9, 142.62], ["M9", 312.9, 136.62],
-  ["M9", 312.9, 130.62], ["M9", 302.9, 142.62], ["M9", 302.9, 136.62], ["M9", 302.9, 130.62],
-  ["M9", 362.9, 142.62], ["M9", 362.9, 136.62], ["M9", 362.9, 130.62], ["M9", 352.9, 142.62],
-  ["M9", 352.9, 136.62], ["M9", 352.9, 130.62], ["M9", 412.9, 142.62], ["M9", 412.9, 136.62],
-  ["M9", 412.9, 130.62], ["M9", 402.9, 142.62], ["M9", 402.9, 136.62], ["M9", 402.9, 130.62],
-  ["M9", 62.9, 190.62], ["M9", 62.9, 184.62], ["M9", 62.9, 178.62], ["M9", 52.9, 190.62],
-  ["M9", 52.9, 184.62], ["M9", 52.9, 178.62], ["M9", 112.9, 190.62], ["M9", 112.9, 184.62],
-  ["M9", 112.9, 178.62], ["M9", 102.9, 190.62], ["M9", 102.9, 184.62], ["M9", 102.9, 178.62],
-  ["M9", 162.9, 190.62], ["M9", 162.9, 184.62], ["M9", 162.9, 178.62], ["M9", 152.9, 190.62],
-  ["M9", 152.9, 184.62], ["M9", 152.9, 178.62], ["M9", 212.9, 190.62], ["M9", 212.9, 184.62],
-  ["M9", 212.9, 178.62], ["M9", 202.9, 190.62], ["M9", 202.9, 184.62], ["M9", 202.9, 178.62],
-  ["M9", 262.9, 190.62], ["M9", 262.9, 184.62], ["M9", 262.9, 178.62], ["M9", 252.9, 190.62],
-  ["M9", 252.9, 184.62], ["M9", 252.9, 178.62], ["M9", 312.9, 190.62], ["M9", 312.9, 184.62],
-  ["M9", 312.9, 178.62], ["M9", 302.9, 190.62], ["M9", 302.9, 184.62], ["M9", 302.9, 178.62],
-  ["M9", 362.9, 190.62], ["M9", 362.9, 184.62], ["M9", 362.9, 178.62], ["M9", 352.9, 190.62],
-  ["M9", 352.9, 184.62], ["M9", 352.9, 178.62], ["M9", 412.9, 190.62], ["M9", 412.9, 184.62],
-  ["M9", 412.9, 178.62], ["M9", 402.9, 190.62], ["M9", 402.9, 184.62], ["M9", 402.9, 178.62],
-  ["M9", 62.9, 238.62], ["M9", 62.9, 232.62], ["M9", 52.9, 238.62], ["M9", 52.9, 232.62],
-  ["M9", 112.9, 238.62], ["M9", 112.9, 232.62], ["M9", 102.9, 238.62], ["M9", 102.9, 232.62],
-  ["M9", 162.9, 238.62], ["M9", 162.9, 232.62], ["M9", 152.9, 238.62], ["M9", 152.9, 232.62],
-  ["M9", 212.9, 238.62], ["M9", 212.9, 232.62], ["M9", 202.9, 238.62], ["M9", 202.9, 232.62],
-  ["M9", 262.9, 238.62], ["M9", 262.9, 232.62], ["M9", 252.9, 238.62], ["M9", 252.9, 232.62],
-  ["M9", 312.9, 238.62], ["M9", 312.9, 232.62], ["M9", 302.9, 238.62], ["M9", 302.9, 232.62],
-  ["M9", 362.9, 238.62], ["M9", 362.9, 232.62], ["M9", 352.9, 238.62], ["M9", 352.9, 232.62],
-  ["M9", 412.9, 238.62], ["M9", 412.9, 232.62], ["M9", 402.9, 238.62], ["M9", 402.9, 232.62],
+  ["M9", 60.74, 39.54], ["M9", 60.74, 33.54], ["M9", 60.74, 27.54], ["M9", 50.74, 39.54],
+  ["M9", 50.74, 33.54], ["M9", 50.74, 27.54], ["M9", 110.74, 39.54], ["M9", 110.74, 33.54],
+  ["M9", 110.74, 27.54], ["M9", 100.74, 39.54], ["M9", 100.74, 33.54], ["M9", 100.74, 27.54],
+  ["M9", 160.74, 39.54], ["M9", 160.74, 33.54], ["M9", 160.74, 27.54], ["M9", 150.74, 39.54],
+  ["M9", 150.74, 33.54], ["M9", 150.74, 27.54], ["M9", 210.74, 39.54], ["M9", 210.74, 33.54],
+  ["M9", 210.74, 27.54], ["M9", 200.74, 39.54], ["M9", 200.74, 33.54], ["M9", 200.74, 27.54],
+  ["M9", 260.74, 39.54], ["M9", 260.74, 33.54], ["M9", 260.74, 27.54], ["M9", 250.74, 39.54],
+  ["M9", 250.74, 33.54], ["M9", 250.74, 27.54], ["M9", 310.74, 39.54], ["M9", 310.74, 33.54],
+  ["M9", 310.74, 27.54], ["M9", 300.74, 39.54], ["M9", 300.74, 33.54], ["M9", 300.74, 27.54],
+  ["M9", 360.74, 39.54], ["M9", 360.74, 33.54], ["M9", 360.74, 27.54], ["M9", 350.74, 39.54],
+  ["M9", 350.74, 33.54], ["M9", 350.74, 27.54], ["M9", 410.74, 39.54], ["M9", 410.74, 33.54],
+  ["M9", 410.74, 27.54], ["M9", 400.74, 39.54], ["M9", 400.74, 33.54], ["M9", 400.74, 27.54],
+  ["M9", 60.74, 87.54], ["M9", 60.74, 81.54], ["M9", 50.74, 87.54], ["M9", 50.74, 81.54],
+  ["M9", 110.74, 87.54], ["M9", 110.74, 81.54], ["M9", 100.74, 87.54], ["M9", 100.74, 81.54],
+  ["M9", 160.74, 87.54], ["M9", 160.74, 81.54], ["M9", 150.74, 87.54], ["M9", 150.74, 81.54],
+  ["M9", 210.74, 87.54], ["M9", 210.74, 81.54], ["M9", 200.74, 87.54], ["M9", 200.74, 81.54],
+  ["M9", 260.74, 87.54], ["M9", 260.74, 81.54], ["M9", 250.74, 87.54], ["M9", 250.74, 81.54],
+  ["M9", 310.74, 87.54], ["M9", 310.74, 81.54], ["M9", 300.74, 87.54], ["M9", 300.74, 81.54],
+  ["M9", 360.74, 87.54], ["M9", 360.74, 81.54], ["M9", 350.74, 87.54], ["M9", 350.74, 81.54],
+  ["M9", 410.74, 87.54], ["M9", 410.74, 81.54], ["M9", 400.74, 87.54], ["M9", 400.74, 81.54],
+  ["M9", 60.74, 141.54], ["M9", 60.74, 135.54], ["M9", 60.74, 129.54], ["M9", 50.74, 141.54],
+  ["M9", 50.74, 135.54], ["M9", 50.74, 129.54], ["M9", 110.74, 141.54], ["M9", 110.74, 135.54],
+  ["M9", 110.74, 129.54], ["M9", 100.74, 141.54], ["M9", 100.74, 135.54], ["M9", 100.74, 129.54],
+  ["M9", 160.74, 141.54], ["M9", 160.74, 135.54], ["M9", 160.74, 129.54], ["M9", 150.74, 141.54],
+  ["M9", 150.74, 135.54], ["M9", 150.74, 129.54], ["M9", 210.74, 141.54], ["M9", 210.74, 135.54],
+  ["M9", 210.74, 129.54], ["M9", 200.74, 141.54], ["M9", 200.74, 135.54], ["M9", 200.74, 129.54],
+  ["M9", 260.74, 141.54], ["M9", 260.74, 135.54], ["M9", 260.74, 129.54], ["M9", 250.74, 141.54],
+  ["M9", 250.74, 135.54], ["M9", 250.74, 129.54], ["M9", 310.74, 141.54], ["M9", 310.74, 135.54],
+  ["M9", 310.74, 129.54], ["M9", 300.74, 141.54], ["M9", 300.74, 135.54], ["M9", 300.74, 129.54],
+  ["M9", 360.74, 141.54], ["M9", 360.74, 135.54], ["M9", 360.74, 129.54], ["M9", 350.74, 141.54],
+  ["M9", 350.74, 135.54], ["M9", 350.74, 129.54], ["M9", 410.74, 141.54], ["M9", 410.74, 135.54],
+  ["M9", 410.74, 129.54], ["M9", 400.74, 141.54], ["M9", 400.74, 135.54], ["M9", 400.74, 129.54],
+  ["M9", 60.74, 189.54], ["M9", 60.74, 183.54], ["M9", 60.74, 177.54], ["M9", 50.74, 189.54],
+  ["M9", 50.74, 183.54], ["M9", 50.74, 177.54], ["M9", 110.74, 189.54], ["M9", 110.74, 183.54],
+  ["M9", 110.74, 177.54], ["M9", 100.74, 189.54], ["M9", 100.74, 183.54], ["M9", 100.74, 177.54],
+  ["M9", 160.74, 189.54], ["M9", 160.74, 183.54], ["M9", 160.74, 177.54], ["M9", 150.74, 189.54],
+  ["M9", 150.74, 183.54], ["M9", 150.74, 177.54], ["M9", 210.74, 189.54], ["M9", 210.74, 183.54],
+  ["M9", 210.74, 177.54], ["M9", 200.74, 189.54], ["M9", 200.74, 183.54], ["M9", 200.74, 177.54],
+  ["M9", 260.74, 189.54], ["M9", 260.74, 183.54], ["M9", 260.74, 177.54], ["M9", 250.74, 189.54],
+  ["M9", 250.74, 183.54], ["M9", 250.74, 177.54], ["M9", 310.74, 189.54], ["M9", 310.74, 183.54],
+  ["M9", 310.74, 177.54], ["M9", 300.74, 189.54], ["M9", 300.74, 183.54], ["M9", 300.74, 177.54],
+  ["M9", 360.74, 189.54], ["M9", 360.74, 183.54], ["M9", 360.74, 177.54], ["M9", 350.74, 189.54],
+  ["M9", 350.74, 183.54], ["M9", 350.74, 177.54], ["M9", 410.74, 189.54], ["M9", 410.74, 183.54],
+  ["M9", 410.74, 177.54], ["M9", 400.74, 189.54], ["M9", 400.74, 183.54], ["M9", 400.74, 177.54],
+  ["M9", 60.74, 237.54], ["M9", 60.74, 231.54], ["M9", 50.74, 237.54], ["M9", 50.74, 231.54],
+  ["M9", 110.74, 237.54], ["M9", 110.74, 231.54], ["M9", 100.74, 237.54], ["M9", 100.74, 231.54],
+  ["M9", 160.74, 237.54], ["M9", 160.74, 231.54], ["M9", 150.74, 237.54], ["M9", 150.74, 231.54],
+  ["M9", 210.74, 237.54], ["M9", 210.74, 231.54], ["M9", 200.74, 237.54], ["M9", 200.74, 231.54],
+  ["M9", 260.74, 237.54], ["M9", 260.74, 231.54], ["M9", 250.74, 237.54], ["M9", 250.74, 231.54],
+  ["M9", 310.74, 237.54], ["M9", 310.74, 231.54], ["M9", 300.74, 237.54], ["M9", 300.74, 231.54],
+  ["M9", 360.74, 237.54], ["M9", 360.74, 231.54], ["M9", 350.74, 237.54], ["M9", 350.74, 231.54],
+  ["M9", 410.74, 237.54], ["M9", 410.74, 231.54], ["M9", 400.74, 237.54], ["M9", 400.74, 231.54],
 ]
 
-# Clock gating (doc/plan.rst, Power) takes release 1.2's 391.6 mW down by at
-# least the 13.3 mW that brings the macro to 185 mW at the specification's
-# memory figures.
 [[goal]]
 figure = "power_mw"
 max = 378
