@@ -121,3 +121,45 @@ reads a word in the cycle it is written. One fixed set of PRBS lane seeds
 suits one bit-mux order per lane pair, so the interface states that order
 (even lane first). A configuration clear during a flush's read-modify-write
 has a stated outcome (the clear wins, and the value in flight is cancelled).
+
+Clock gating review (release 1.3)
+---------------------------------
+
+The clock gating plan of release 1.3 (``doc/plan.rst``, Power) was reviewed
+against the built design's flow, constraints and sign-off notes. Each
+finding came with a failing case, and the flow or the plan carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - The stock tree builder balances gated against free branches only coarsely (84 to 330 ps of skew are known). A gate and its branch take about 90 ps at SS, so the port registers leave sign-off's 5%-or-30-ps rule and paths from late gated flops lose more than the setup margin.
+     - high
+     - The tree stage places each gate at the centre of its flops, builds its branch first as one level of leaf buffers, lets the builder hang the gate at the depth its branch needs, then sizes the gate (or moves it up a level) until its flops' mean arrival meets the free flops'. The stage report gives skew, port-register skew and gated against free mean arrival at SS and FF.
+     - Tree-stage report of every routed run (``runs/clock_gating.rst``), held to 28.7 ps (partition) and 62.3 ps (top) of skew and 15.9 and 17.1 ps at the port registers; sign-off's clocks check at both levels
+   * - CG-2
+     - Both shift SDCs hold ``scan_en`` at 1, and OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the flow's shift timing would leave every gated register unclocked and without hold repair on its chain hops.
+     - high
+     - The flow's own timing undoes that case analysis after reading each shift SDC (``flow/clocking.tcl``); sign-off reads the SDC as it stands. The stage check and the stage report fail on, and count, every register that no clock edge reaches, in both modes.
+     - ``make check-unclocked-fails`` (in CI: the check fails with the case analysis kept), the stage report's count of unclocked registers (0 in every scene), sign-off shift hold at FF at both levels, and ``make check-flat-timing``
+   * - CG-3
+     - The scan stitcher traced a flop's clock back through pin A of each driver, and a gated flop's driver is a clock gate, so the stage stopped with an error.
+     - medium
+     - The stitcher passes a clock gate through its CLK pin. The scan shift check also fails a netlist whose gate takes SE from anything but ``scan_en``.
+     - Scan stitch of both gated netlists, ``make check-scan`` through every chain of both final netlists, and ``make check-fails`` (a gate with SE tied low)
+   * - CG-4
+     - Release 1.2 reads +41.5 ps of setup flat before any gate, so a flat target of +47 ps could not be met by gating, which only adds checks.
+     - medium
+     - Flat setup is held at no less than +41.5 ps, and +47 ps is asked of sign-off at both levels, gating checks included. The flow's setup repair aims at 55 ps.
+     - ``make check-flat-timing`` in both modes at SS and FF, and sign-off slack at both levels
+   * - CG-5
+     - Once ECO 1 is in the RTL its patch no longer applies, so ECO 1's make rules and CI runs would fail on the first landing.
+     - low
+     - ECO 1's rules, configurations and CI runs left the head with the change that took ECO 1 into the RTL (``3bdb026``). Release 1.2 is rebuilt from its own commit.
+     - CI on the first landing of the release 1.3 work, and the README's table of release commits
