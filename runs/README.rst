@@ -65,6 +65,15 @@ R39   ``320de97``  crozon_fec  ECO 1, sign-off        +64.6    0        +13.3   
 R40a  ``c95c5ea``  fec_port    release, out of memory -        -        -         0        0     -             42,596   ``eco1.rst``
 R40   ``c95c5ea``  fec_port    release, sign-off      +70.8    0        +14.5     0        0     6,479 cells   42,596   ``eco1.rst``
 R40   ``c95c5ea``  crozon_fec  release, sign-off      +64.6    0        +13.3     0        0     4,114 cells   29,307   ``eco1.rst``
+R41   -            fec_port    gated, flow only       +35.1    0        +14.6     0        0     -             40,686   ``clock_gating.rst``
+R41   -            crozon_fec  gated, flow only       +29.2    0        +18.0     0        0     -             29,063   ``clock_gating.rst``
+R42a  -            fec_port    new outline, flow only +78.9    0        +14.9     0        0     -             40,835   ``clock_gating.rst``
+R42c  -            fec_port    flow only              +87.4    0        +14.1     0        0     -             40,656   ``clock_gating.rst``
+R43   -            fec_port    R42c, sign-off         +92.3    0        +14.6     0        0     6,290 cells   -        ``clock_gating.rst``
+R43   -            crozon_fec  R42c, sign-off         +78.5    0        +13.3     0        0     4,118 cells   -        ``clock_gating.rst``
+R44   -            both        scan order, flow only  +60.6    0        +14.8     0        0     -             39,625   ``clock_gating.rst``
+R45   ``643aecd``  fec_port    gated, sign-off        +91.1    0        +12.2     0        0     6,210 cells   39,625   ``clock_gating.rst``
+R45   ``643aecd``  crozon_fec  gated, sign-off        +78.5    0        +13.3     0        0     4,118 cells   29,275   ``clock_gating.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a

@@ -1,18 +1,18 @@
 name,figure,value
 crozon_fec,bench_pcs_blocks_per_kcycle,1470.6
-crozon_fec,cell_area_um2,4114.46
-crozon_fec,core_area_um2,107051
-crozon_fec,die_area_um2,108543
+crozon_fec,cell_area_um2,4117.57
+crozon_fec,core_area_um2,105058
+crozon_fec,die_area_um2,106536
 crozon_fec,excepted_endpoints,4
 crozon_fec,exceptions,8
-crozon_fec,hold_slack_ns,0.013263
+crozon_fec,hold_slack_ns,0.013347
 crozon_fec,max_delays_ns,0.5
 crozon_fec,period_ns,0.941
-crozon_fec,power_mw,391.627
-crozon_fec,setup_slack_ns,0.064594
-crozon_fec,synth_cells,20888
-crozon_fec,timed_endpoints,27415
-crozon_fec,wire_length_um,402156
+crozon_fec,power_mw,376.023
+crozon_fec,setup_slack_ns,0.078459
+crozon_fec,synth_cells,20326
+crozon_fec,timed_endpoints,27465
+crozon_fec,wire_length_um,404003
 crozon_fec_eco1,bench_pcs_blocks_per_kcycle,1470.6
 crozon_fec_eco1,cell_area_um2,4114.46
 crozon_fec_eco1,core_area_um2,107051
@@ -28,18 +28,18 @@ crozon_fec_eco1,synth_cells,20888
 crozon_fec_eco1,timed_endpoints,27415
 crozon_fec_eco1,wire_length_um,402156
 fec_port,bench_pcs_blocks_per_kcycle,1470.6
-fec_port,cell_area_um2,6478.55
-fec_port,core_area_um2,18270.5
-fec_port,die_area_um2,18895.7
+fec_port,cell_area_um2,6210.29
+fec_port,core_area_um2,17859.9
+fec_port,die_area_um2,18478.1
 fec_port,excepted_endpoints,0
 fec_port,exceptions,2
-fec_port,hold_slack_ns,0.014505
+fec_port,hold_slack_ns,0.012233
 fec_port,period_ns,0.941
-fec_port,power_mw,89.9038
-fec_port,setup_slack_ns,0.070796
-fec_port,synth_cells,37131
-fec_port,timed_endpoints,35853
-fec_port,wire_length_um,295917
+fec_port,power_mw,86.3649
+fec_port,setup_slack_ns,0.091074
+fec_port,synth_cells,33732
+fec_port,timed_endpoints,35963
+fec_port,wire_length_um,299416
 fec_port_eco1,bench_pcs_blocks_per_kcycle,1470.6
 fec_port_eco1,cell_area_um2,6479.06
 fec_port_eco1,core_area_um2,18270.5
