@@ -507,3 +507,6 @@ on a review finding; synthesis gives the same cell count, and the layouts
 from R24 on are built from that RTL. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit.
 
+Release 1.3's RTL is not yet frozen: the first routed runs of the gated RTL
+(R41 to R45) called for layout changes only, and the open items in
+``tb/pending`` may still call for RTL changes.
