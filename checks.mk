@@ -86,7 +86,7 @@ check-fails:
 	  || { cat build/checks/scan_gated.txt; exit 1; }
 	@echo "scan check passed tests/cases/scan_gated.v"
 	@for case in broken:"chain 1 stops after 2 flops" se_tied:"chain 0: latency 3, parity 1, 78 bits out, [1-9]" \
-	    gate_shut:"clock gates with SE off scan_en: 1 of 2"; do \
+	    gate_shut:"clock gates with SE off scan_en: 1 of 2" se_inverted:"clock gates with SE off scan_en: 1 of 2"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; \
 	  SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift_check.py --top scan_small --netlist tests/cases/scan_$$name.v \
 	    --report scan_small=tests/cases/scan_small_chains.txt --out build/checks/scan_$$name > build/checks/scan_$$name.txt \

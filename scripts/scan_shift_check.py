@@ -14,6 +14,10 @@ BENCH = os.path.join(ROOT, "tests", "scan_shift_tb.sv")
 CELL_GROUPS = ("SEQ_RVT", "AO_RVT", "OA_RVT", "INVBUF_RVT", "SIMPLE_RVT")
 PHYSICAL_CELL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$", re.M)
 VT_SUFFIX = re.compile(r"(_ASAP7_75t_)(L|SL)\b")
+# The kit's buffers and delay cells, and its inverters, the clock inverters
+# (CKINVDC) among them, which timing repair also puts on data nets.
+BUFFER = re.compile(r"(BUF|HB)")
+INVERTER = re.compile(r"(INV|CKINV)")
 
 
 class CheckError(Exception):
@@ -269,7 +273,7 @@ class Graph:
                 return f"undriven net {net}"
             instance, pin = self.drivers[net]
             master = self.instance_pins[instance][0]
-            if re.match(r"(BUF|HB|INV)", master):
+            if BUFFER.match(master) or INVERTER.match(master):
                 net = self.pin_net(instance, "A")
             elif master.startswith("ICG"):
                 net = self.pin_net(instance, "CLK")
@@ -293,9 +297,9 @@ class Graph:
                 found.append(("sub", (instance, index), inverted, latches))
             elif is_scan_flop(master) and pin == "SI":
                 found.append(("flop", instance, inverted, latches))
-            elif re.match(r"(BUF|HB)", master) and pin == "A":
+            elif BUFFER.match(master) and pin == "A":
                 found += self.ends(self.pin_net(instance, "Y"), depth + 1, inverted, latches, seen)
-            elif master.startswith("INV") and pin == "A":
+            elif INVERTER.match(master) and pin == "A":
                 found += self.ends(self.pin_net(instance, "Y"), depth + 1, inverted + 1, latches, seen)
             elif re.match(r"D[HL]L", master) and pin == "D":
                 found += self.ends(self.pin_net(instance, "Q"), depth + 1, inverted, latches + 1, seen)
@@ -318,9 +322,9 @@ class Graph:
                 return None
             instance, _ = self.drivers[net]
             master = self.instance_pins[instance][0]
-            if master.startswith("INV"):
+            if INVERTER.match(master):
                 inversions += 1
-            elif not re.match(r"(BUF|HB)", master):
+            elif not BUFFER.match(master):
                 return None
             net = self.pin_net(instance, "A")
         return None

@@ -1,5 +1,7 @@
 // scan_small with clock gates: two flops of chain 0 and the last of chain 1
-// are clocked through gates whose enables are low in the shift test
+// are clocked through gates whose enables are low in the shift test; gate_1
+// takes scan_en through a pair of inverters, a clock inverter among them, as
+// timing repair buffers scan_en
 module scan_small (clk,
     scan_en,
     data_in,
@@ -17,6 +19,8 @@ module scan_small (clk,
  wire clk_b;
  wire clk_g0;
  wire clk_g1;
+ wire scan_en_n;
+ wire scan_en_b;
  wire _00_;
  wire _01_;
  wire _02_;
@@ -30,9 +34,13 @@ module scan_small (clk,
     .ENA(data_in[0]),
     .SE(scan_en),
     .GCLK(clk_g0));
+ CKINVDCx5p33_ASAP7_75t_R scan_en_inverter_0 (.A(scan_en),
+    .Y(scan_en_n));
+ INVx2_ASAP7_75t_R scan_en_inverter_1 (.A(scan_en_n),
+    .Y(scan_en_b));
  ICGx2_ASAP7_75t_R gate_1 (.CLK(clk),
     .ENA(data_in[1]),
-    .SE(scan_en),
+    .SE(scan_en_b),
     .GCLK(clk_g1));
  BUFx2_ASAP7_75t_R clock_buffer_a (.A(clk),
     .Y(clk_a));
