@@ -104,3 +104,15 @@ set supply_pin_layer M6
 # Timed flat with the top, the partition's own hold paths read 4 to 6 ps
 # worse than in its own run, so it keeps 16 ps in hand.
 set hold_margin 16
+# The hold repair aims at the margin and no further, and the kit's delay
+# cells serve it alone, as at the top: with the stock repair, which pads
+# ends that already meet the margin, and BUFx2 and BUFx4 alone, the
+# clock-gated partition took 3,278 hold buffers (1,781 BUFx2, 1,497 BUFx4),
+# 512 of them at the global route (R46a), and 1,734 with this (R46f).
+set hold_repair_to_margin 1
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Repaired only up to the margin, ends sit closer to it, and after detailed
+# routing the worst read 10.8 ps in the flow's extraction (R46b). Flat timing reads
+# the partition's own hold 4 to 6 ps worse, so the ECO on the extracted
+# layout keeps 12 ps in hand.
+set eco_hold_margin 12
