@@ -90,3 +90,49 @@ proc register_arrivals {scene} {
   }
   return $found
 }
+
+# Hold at the input ports. Where a level sets $input_hold_extra, the clock
+# pins of the registers that the data inputs reach carry that much more
+# hold uncertainty than the SDC's own in the flow's timing, so that the hold
+# repair keeps more in hand there than elsewhere. Partitions are left out:
+# their clock pin times every input pin, and the input ports' paths into
+# them kept 20 ps at the top without repair. Sign-off reads the SDC as it
+# stands.
+proc input_hold_uncertainty {mode} {
+  if {$::input_hold_extra <= 0} {
+    return
+  }
+  set sdc constraints/$::level.$mode.sdc
+  set stream [open $sdc]
+  set found [regexp -all -inline {set_clock_uncertainty -hold ([0-9.]+)} [read $stream]]
+  close $stream
+  if {[llength $found] != 2} {
+    error "input_hold_uncertainty: $sdc must set one hold uncertainty, found [expr {[llength $found] / 2}]"
+  }
+  set uncertainty [expr {[lindex $found 1] + $::input_hold_extra}]
+  set skipped [concat $::scan_enable_port scan_mode]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_full_name $source]
+    }
+  }
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
+  set clock_pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  if {![dict size $clock_pins]} {
+    error "input_hold_uncertainty: no register behind the input ports in $mode"
+  }
+  set_clock_uncertainty -hold $uncertainty [dict values $clock_pins]
+  puts "Input ports, $mode: [dict size $clock_pins] clock pins behind them take $uncertainty ps of hold uncertainty"
+}

@@ -12,4 +12,5 @@ foreach mode {func shift} {
   set_mode $mode
   read_sdc -mode $mode constraints/$level.$mode.sdc
   free_scan_enable $mode
+  input_hold_uncertainty $mode
 }

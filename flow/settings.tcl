@@ -65,6 +65,9 @@ set estimate_by_rules 0
 set hold_cells {}
 # The ECO on the extracted layout needs little in hand.
 set eco_hold_margin 5
+# Extra hold uncertainty (ps) at the registers behind the input ports: see
+# input_hold_uncertainty in clocking.tcl and each level's settings.
+set input_hold_extra 0
 
 # routing
 set layer_adjustment 0.25

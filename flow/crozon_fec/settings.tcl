@@ -94,15 +94,21 @@ set unbuffered_ports {clk}
 set block_clock_pin clk
 
 # timing repair (ps)
-# Hold repair keeps 20 ps in hand at the tree and the global route. Release
-# 1.0 kept them because extraction read the partitions' input pins up to
-# 15 ps worse than the global routes; with the estimates below, extraction
-# reads them at most 2.7 ps worse (R33d). What sign-off reads worse than the
-# flow now sets the margin: up to 8 ps at the input ports in function mode,
-# whose hold counts from a register's early clock with no credit for the
-# tree that it shares with the capturing register (R33d: cfg_in_valid
-# +20.4 ps in the flow, +12.3 ps at sign-off).
-set hold_margin 20
+# Hold repair keeps 15 ps in hand at the tree and the global route, as much
+# as the ECO on the extracted layout. Release 1.0 kept more because
+# extraction read the partitions' input pins up to 15 ps worse than the
+# global routes; with the estimates below, extraction reads them at most
+# 2.7 ps worse (R33d). Sign-off reads up to 8 ps worse than the flow only
+# at the input ports in function mode, whose hold counts from a register's
+# early clock with no credit for the tree that it shares with the capturing
+# register (R33d: cfg_in_valid +20.4 ps in the flow, +12.3 ps at sign-off).
+# So the registers and partitions behind the input ports take 8 ps more
+# hold uncertainty in the flow, at every stage. Until release 1.3 the whole
+# level kept 20 ps, and of the clock-gated top's 1,565 hold buffers at the
+# tree, 520 scan hops and 69 data ends met 15 ps before repair (R47a); the
+# top then took 1,275 in all (R47c).
+set hold_margin 15
+set input_hold_extra 8
 # The ECO on the extracted layout keeps as much hold in hand as release 1.0
 # signed off with (+11.8 ps at FF), and a little more.
 set eco_hold_margin 15
