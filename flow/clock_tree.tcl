@@ -214,6 +214,27 @@ dict for {key iterms} $sram_groups {
   incr index
 }
 global_connect
+
+# clock cells apart
+# Every cell that drives a clock net, buffers and gates, keeps
+# $clock_cell_padding sites free on each side, so that no two of them share
+# a short stretch of a row's rails.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $clock_buffers && $master ne $sram_clock_buffer && ![string match ICG* $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend clock_cells [$inst getName]
+      break
+    }
+  }
+}
+set_placement_padding -instances [get_cells $clock_cells] \
+  -left $clock_cell_padding -right $clock_cell_padding
+puts "Clock cells apart: [llength $clock_cells] buffers and gates keep $clock_cell_padding sites free on each side"
 detailed_placement
 
 # clock gate sizes

@@ -43,10 +43,21 @@ set sram_clock_lead 2
 # A clock gate drives at most this many loads itself, and more through leaf
 # buffers, each with as many at most.
 set gate_leaf_loads 28
+# The tree builder balances the free registers against the gated branches:
+# with BUFx8 leaves there, or 40 loads a leaf, the partition's tree came
+# out 35 ps later with half as many buffers again (R46d).
 set gate_leaf_buffer BUFx12_ASAP7_75t_R
 # A gate whose registers come later than the free registers by more than
 # this moves up the tree.
 set gate_tolerance 8.0
+# Clock buffers and gates keep this many sites free on either side once the
+# tree is built, so that no two of them share a short stretch of a row's
+# rails. The gated branches' leaf buffers stand at their registers'
+# centres, and where gates' registers share one area (the transmit FIFO's
+# entries) a dozen BUFx12 came to stand side by side. Moved onto the M5
+# straps instead, they crowded round the nearest one and read twice the
+# drop (R46e).
+set clock_cell_padding 16
 
 # timing repair (ps)
 # Sign-off asks 47 ps of setup at SS in function (5% of the period), gating
