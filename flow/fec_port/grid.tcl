@@ -18,7 +18,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch $strap_pitch -offset $m5_strap_offset
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $strap_pitch -offset $m6_strap_offset -extend_to_boundary
 # The rows above the last M6 pair lie up to 4.6 um from it and read the

@@ -26,6 +26,14 @@ set strap_pitch 5.4
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_offset 0.3
+# The core's M5 pairs come every 2.7 um, twice as often as the M6 pairs.
+# The rows' M1 and M2 rails are 18 nm wide, and a row's current runs along
+# them to the nearest M5 pair: with a pair every 5.4 um, the clock-gated
+# partition's clustered clock buffers (the transmit FIFO's twelve gated
+# branches stand in one area) read 0.65% to 0.68% of drop at 1.25 times
+# power in the own check, over its 0.50% share (R45, R46b), and 0.34% with
+# a pair every 2.7 um (R46f). M5 stays under a third used.
+set m5_strap_pitch 2.7
 # one more pair at the rows' east ends, beside the receive memories: its
 # west strap starts this far west of the rows' end, which the grid finds
 # from the receive memories' placement
