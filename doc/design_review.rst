@@ -151,8 +151,8 @@ finding came with a failing case, and the flow or the plan carries the fix.
    * - CG-3
      - The scan stitcher traced a flop's clock back through pin A of each driver, and a gated flop's driver is a clock gate, so the stage stopped with an error.
      - medium
-     - The stitcher passes a clock gate through its CLK pin. The scan shift check also fails a netlist whose gate takes SE from anything but ``scan_en``.
-     - Scan stitch of both gated netlists, ``make check-scan`` through every chain of both final netlists, and ``make check-fails`` (a gate with SE tied low)
+     - The stitcher passes a clock gate through its CLK pin. The scan shift check also fails a netlist whose gate takes SE from anything but ``scan_en`` through buffers and pairs of inverters; timing repair puts clock inverters (CKINVDC) on the buffered ``scan_en`` net too, which the check traces since R46a showed them.
+     - Scan stitch of both gated netlists, ``make check-scan`` through every chain of both final netlists, and ``make check-fails`` (a gate with SE tied low, and one behind a single clock inverter; ``tests/cases/scan_gated.v`` takes SE through a CKINVDC and INV pair and must pass)
    * - CG-4
      - Release 1.2 reads +41.5 ps of setup flat before any gate, so a flat target of +47 ps could not be met by gating, which only adds checks.
      - medium
