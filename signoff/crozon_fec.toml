@@ -81,112 +81,112 @@ load_ff = 10
 # Bump feed points on the M9 straps under each pad, written by
 # scripts/power_sources.py from flow/crozon_fec/bumps.tcl.
 sources.VDD = [
-  ["M9", 35.74, 12.54], ["M9", 35.74, 6.54], ["M9", 25.74, 12.54], ["M9", 25.74, 6.54],
-  ["M9", 85.74, 12.54], ["M9", 85.74, 6.54], ["M9", 75.74, 12.54], ["M9", 75.74, 6.54],
-  ["M9", 135.74, 12.54], ["M9", 135.74, 6.54], ["M9", 125.74, 12.54], ["M9", 125.74, 6.54],
-  ["M9", 185.74, 12.54], ["M9", 185.74, 6.54], ["M9", 175.74, 12.54], ["M9", 175.74, 6.54],
-  ["M9", 235.74, 12.54], ["M9", 235.74, 6.54], ["M9", 225.74, 12.54], ["M9", 225.74, 6.54],
-  ["M9", 285.74, 12.54], ["M9", 285.74, 6.54], ["M9", 275.74, 12.54], ["M9", 275.74, 6.54],
-  ["M9", 335.74, 12.54], ["M9", 335.74, 6.54], ["M9", 325.74, 12.54], ["M9", 325.74, 6.54],
-  ["M9", 385.74, 12.54], ["M9", 385.74, 6.54], ["M9", 375.74, 12.54], ["M9", 375.74, 6.54],
-  ["M9", 35.74, 66.54], ["M9", 35.74, 60.54], ["M9", 35.74, 54.54], ["M9", 25.74, 66.54],
-  ["M9", 25.74, 60.54], ["M9", 25.74, 54.54], ["M9", 85.74, 66.54], ["M9", 85.74, 60.54],
-  ["M9", 85.74, 54.54], ["M9", 75.74, 66.54], ["M9", 75.74, 60.54], ["M9", 75.74, 54.54],
-  ["M9", 135.74, 66.54], ["M9", 135.74, 60.54], ["M9", 135.74, 54.54], ["M9", 125.74, 66.54],
-  ["M9", 125.74, 60.54], ["M9", 125.74, 54.54], ["M9", 185.74, 66.54], ["M9", 185.74, 60.54],
-  ["M9", 185.74, 54.54], ["M9", 175.74, 66.54], ["M9", 175.74, 60.54], ["M9", 175.74, 54.54],
-  ["M9", 235.74, 66.54], ["M9", 235.74, 60.54], ["M9", 235.74, 54.54], ["M9", 225.74, 66.54],
-  ["M9", 225.74, 60.54], ["M9", 225.74, 54.54], ["M9", 285.74, 66.54], ["M9", 285.74, 60.54],
-  ["M9", 285.74, 54.54], ["M9", 275.74, 66.54], ["M9", 275.74, 60.54], ["M9", 275.74, 54.54],
-  ["M9", 335.74, 66.54], ["M9", 335.74, 60.54], ["M9", 335.74, 54.54], ["M9", 325.74, 66.54],
-  ["M9", 325.74, 60.54], ["M9", 325.74, 54.54], ["M9", 385.74, 66.54], ["M9", 385.74, 60.54],
-  ["M9", 385.74, 54.54], ["M9", 375.74, 66.54], ["M9", 375.74, 60.54], ["M9", 375.74, 54.54],
-  ["M9", 35.74, 114.54], ["M9", 35.74, 108.54], ["M9", 35.74, 102.54], ["M9", 25.74, 114.54],
-  ["M9", 25.74, 108.54], ["M9", 25.74, 102.54], ["M9", 85.74, 114.54], ["M9", 85.74, 108.54],
-  ["M9", 85.74, 102.54], ["M9", 75.74, 114.54], ["M9", 75.74, 108.54], ["M9", 75.74, 102.54],
-  ["M9", 135.74, 114.54], ["M9", 135.74, 108.54], ["M9", 135.74, 102.54], ["M9", 125.74, 114.54],
-  ["M9", 125.74, 108.54], ["M9", 125.74, 102.54], ["M9", 185.74, 114.54], ["M9", 185.74, 108.54],
-  ["M9", 185.74, 102.54], ["M9", 175.74, 114.54], ["M9", 175.74, 108.54], ["M9", 175.74, 102.54],
-  ["M9", 235.74, 114.54], ["M9", 235.74, 108.54], ["M9", 235.74, 102.54], ["M9", 225.74, 114.54],
-  ["M9", 225.74, 108.54], ["M9", 225.74, 102.54], ["M9", 285.74, 114.54], ["M9", 285.74, 108.54],
-  ["M9", 285.74, 102.54], ["M9", 275.74, 114.54], ["M9", 275.74, 108.54], ["M9", 275.74, 102.54],
-  ["M9", 335.74, 114.54], ["M9", 335.74, 108.54], ["M9", 335.74, 102.54], ["M9", 325.74, 114.54],
-  ["M9", 325.74, 108.54], ["M9", 325.74, 102.54], ["M9", 385.74, 114.54], ["M9", 385.74, 108.54],
-  ["M9", 385.74, 102.54], ["M9", 375.74, 114.54], ["M9", 375.74, 108.54], ["M9", 375.74, 102.54],
-  ["M9", 35.74, 162.54], ["M9", 35.74, 156.54], ["M9", 25.74, 162.54], ["M9", 25.74, 156.54],
-  ["M9", 85.74, 162.54], ["M9", 85.74, 156.54], ["M9", 75.74, 162.54], ["M9", 75.74, 156.54],
-  ["M9", 135.74, 162.54], ["M9", 135.74, 156.54], ["M9", 125.74, 162.54], ["M9", 125.74, 156.54],
-  ["M9", 185.74, 162.54], ["M9", 185.74, 156.54], ["M9", 175.74, 162.54], ["M9", 175.74, 156.54],
-  ["M9", 235.74, 162.54], ["M9", 235.74, 156.54], ["M9", 225.74, 162.54], ["M9", 225.74, 156.54],
-  ["M9", 285.74, 162.54], ["M9", 285.74, 156.54], ["M9", 275.74, 162.54], ["M9", 275.74, 156.54],
-  ["M9", 335.74, 162.54], ["M9", 335.74, 156.54], ["M9", 325.74, 162.54], ["M9", 325.74, 156.54],
-  ["M9", 385.74, 162.54], ["M9", 385.74, 156.54], ["M9", 375.74, 162.54], ["M9", 375.74, 156.54],
-  ["M9", 35.74, 216.54], ["M9", 35.74, 210.54], ["M9", 35.74, 204.54], ["M9", 25.74, 216.54],
-  ["M9", 25.74, 210.54], ["M9", 25.74, 204.54], ["M9", 85.74, 216.54], ["M9", 85.74, 210.54],
-  ["M9", 85.74, 204.54], ["M9", 75.74, 216.54], ["M9", 75.74, 210.54], ["M9", 75.74, 204.54],
-  ["M9", 135.74, 216.54], ["M9", 135.74, 210.54], ["M9", 135.74, 204.54], ["M9", 125.74, 216.54],
-  ["M9", 125.74, 210.54], ["M9", 125.74, 204.54], ["M9", 185.74, 216.54], ["M9", 185.74, 210.54],
-  ["M9", 185.74, 204.54], ["M9", 175.74, 216.54], ["M9", 175.74, 210.54], ["M9", 175.74, 204.54],
-  ["M9", 235.74, 216.54], ["M9", 235.74, 210.54], ["M9", 235.74, 204.54], ["M9", 225.74, 216.54],
-  ["M9", 225.74, 210.54], ["M9", 225.74, 204.54], ["M9", 285.74, 216.54], ["M9", 285.74, 210.54],
-  ["M9", 285.74, 204.54], ["M9", 275.74, 216.54], ["M9", 275.74, 210.54], ["M9", 275.74, 204.54],
-  ["M9", 335.74, 216.54], ["M9", 335.74, 210.54], ["M9", 335.74, 204.54], ["M9", 325.74, 216.54],
-  ["M9", 325.74, 210.54], ["M9", 325.74, 204.54], ["M9", 385.74, 216.54], ["M9", 385.74, 210.54],
-  ["M9", 385.74, 204.54], ["M9", 375.74, 216.54], ["M9", 375.74, 210.54], ["M9", 375.74, 204.54],
+  ["M9", 33.58, 11.46], ["M9", 33.58, 5.46], ["M9", 23.58, 11.46], ["M9", 23.58, 5.46],
+  ["M9", 83.58, 11.46], ["M9", 83.58, 5.46], ["M9", 73.58, 11.46], ["M9", 73.58, 5.46],
+  ["M9", 133.58, 11.46], ["M9", 133.58, 5.46], ["M9", 123.58, 11.46], ["M9", 123.58, 5.46],
+  ["M9", 183.58, 11.46], ["M9", 183.58, 5.46], ["M9", 173.58, 11.46], ["M9", 173.58, 5.46],
+  ["M9", 233.58, 11.46], ["M9", 233.58, 5.46], ["M9", 223.58, 11.46], ["M9", 223.58, 5.46],
+  ["M9", 283.58, 11.46], ["M9", 283.58, 5.46], ["M9", 273.58, 11.46], ["M9", 273.58, 5.46],
+  ["M9", 333.58, 11.46], ["M9", 333.58, 5.46], ["M9", 323.58, 11.46], ["M9", 323.58, 5.46],
+  ["M9", 383.58, 11.46], ["M9", 383.58, 5.46], ["M9", 373.58, 11.46], ["M9", 373.58, 5.46],
+  ["M9", 33.58, 65.46], ["M9", 33.58, 59.46], ["M9", 33.58, 53.46], ["M9", 23.58, 65.46],
+  ["M9", 23.58, 59.46], ["M9", 23.58, 53.46], ["M9", 83.58, 65.46], ["M9", 83.58, 59.46],
+  ["M9", 83.58, 53.46], ["M9", 73.58, 65.46], ["M9", 73.58, 59.46], ["M9", 73.58, 53.46],
+  ["M9", 133.58, 65.46], ["M9", 133.58, 59.46], ["M9", 133.58, 53.46], ["M9", 123.58, 65.46],
+  ["M9", 123.58, 59.46], ["M9", 123.58, 53.46], ["M9", 183.58, 65.46], ["M9", 183.58, 59.46],
+  ["M9", 183.58, 53.46], ["M9", 173.58, 65.46], ["M9", 173.58, 59.46], ["M9", 173.58, 53.46],
+  ["M9", 233.58, 65.46], ["M9", 233.58, 59.46], ["M9", 233.58, 53.46], ["M9", 223.58, 65.46],
+  ["M9", 223.58, 59.46], ["M9", 223.58, 53.46], ["M9", 283.58, 65.46], ["M9", 283.58, 59.46],
+  ["M9", 283.58, 53.46], ["M9", 273.58, 65.46], ["M9", 273.58, 59.46], ["M9", 273.58, 53.46],
+  ["M9", 333.58, 65.46], ["M9", 333.58, 59.46], ["M9", 333.58, 53.46], ["M9", 323.58, 65.46],
+  ["M9", 323.58, 59.46], ["M9", 323.58, 53.46], ["M9", 383.58, 65.46], ["M9", 383.58, 59.46],
+  ["M9", 383.58, 53.46], ["M9", 373.58, 65.46], ["M9", 373.58, 59.46], ["M9", 373.58, 53.46],
+  ["M9", 33.58, 113.46], ["M9", 33.58, 107.46], ["M9", 33.58, 101.46], ["M9", 23.58, 113.46],
+  ["M9", 23.58, 107.46], ["M9", 23.58, 101.46], ["M9", 83.58, 113.46], ["M9", 83.58, 107.46],
+  ["M9", 83.58, 101.46], ["M9", 73.58, 113.46], ["M9", 73.58, 107.46], ["M9", 73.58, 101.46],
+  ["M9", 133.58, 113.46], ["M9", 133.58, 107.46], ["M9", 133.58, 101.46], ["M9", 123.58, 113.46],
+  ["M9", 123.58, 107.46], ["M9", 123.58, 101.46], ["M9", 183.58, 113.46], ["M9", 183.58, 107.46],
+  ["M9", 183.58, 101.46], ["M9", 173.58, 113.46], ["M9", 173.58, 107.46], ["M9", 173.58, 101.46],
+  ["M9", 233.58, 113.46], ["M9", 233.58, 107.46], ["M9", 233.58, 101.46], ["M9", 223.58, 113.46],
+  ["M9", 223.58, 107.46], ["M9", 223.58, 101.46], ["M9", 283.58, 113.46], ["M9", 283.58, 107.46],
+  ["M9", 283.58, 101.46], ["M9", 273.58, 113.46], ["M9", 273.58, 107.46], ["M9", 273.58, 101.46],
+  ["M9", 333.58, 113.46], ["M9", 333.58, 107.46], ["M9", 333.58, 101.46], ["M9", 323.58, 113.46],
+  ["M9", 323.58, 107.46], ["M9", 323.58, 101.46], ["M9", 383.58, 113.46], ["M9", 383.58, 107.46],
+  ["M9", 383.58, 101.46], ["M9", 373.58, 113.46], ["M9", 373.58, 107.46], ["M9", 373.58, 101.46],
+  ["M9", 33.58, 161.46], ["M9", 33.58, 155.46], ["M9", 23.58, 161.46], ["M9", 23.58, 155.46],
+  ["M9", 83.58, 161.46], ["M9", 83.58, 155.46], ["M9", 73.58, 161.46], ["M9", 73.58, 155.46],
+  ["M9", 133.58, 161.46], ["M9", 133.58, 155.46], ["M9", 123.58, 161.46], ["M9", 123.58, 155.46],
+  ["M9", 183.58, 161.46], ["M9", 183.58, 155.46], ["M9", 173.58, 161.46], ["M9", 173.58, 155.46],
+  ["M9", 233.58, 161.46], ["M9", 233.58, 155.46], ["M9", 223.58, 161.46], ["M9", 223.58, 155.46],
+  ["M9", 283.58, 161.46], ["M9", 283.58, 155.46], ["M9", 273.58, 161.46], ["M9", 273.58, 155.46],
+  ["M9", 333.58, 161.46], ["M9", 333.58, 155.46], ["M9", 323.58, 161.46], ["M9", 323.58, 155.46],
+  ["M9", 383.58, 161.46], ["M9", 383.58, 155.46], ["M9", 373.58, 161.46], ["M9", 373.58, 155.46],
+  ["M9", 33.58, 215.46], ["M9", 33.58, 209.46], ["M9", 33.58, 203.46], ["M9", 23.58, 215.46],
+  ["M9", 23.58, 209.46], ["M9", 23.58, 203.46], ["M9", 83.58, 215.46], ["M9", 83.58, 209.46],
+  ["M9", 83.58, 203.46], ["M9", 73.58, 215.46], ["M9", 73.58, 209.46], ["M9", 73.58, 203.46],
+  ["M9", 133.58, 215.46], ["M9", 133.58, 209.46], ["M9", 133.58, 203.46], ["M9", 123.58, 215.46],
+  ["M9", 123.58, 209.46], ["M9", 123.58, 203.46], ["M9", 183.58, 215.46], ["M9", 183.58, 209.46],
+  ["M9", 183.58, 203.46], ["M9", 173.58, 215.46], ["M9", 173.58, 209.46], ["M9", 173.58, 203.46],
+  ["M9", 233.58, 215.46], ["M9", 233.58, 209.46], ["M9", 233.58, 203.46], ["M9", 223.58, 215.46],
+  ["M9", 223.58, 209.46], ["M9", 223.58, 203.46], ["M9", 283.58, 215.46], ["M9", 283.58, 209.46],
+  ["M9", 283.58, 203.46], ["M9", 273.58, 215.46], ["M9", 273.58, 209.46], ["M9", 273.58, 203.46],
+  ["M9", 333.58, 215.46], ["M9", 333.58, 209.46], ["M9", 333.58, 203.46], ["M9", 323.58, 215.46],
+  ["M9", 323.58, 209.46], ["M9", 323.58, 203.46], ["M9", 383.58, 215.46], ["M9", 383.58, 209.46],
+  ["M9", 383.58, 203.46], ["M9", 373.58, 215.46], ["M9", 373.58, 209.46], ["M9", 373.58, 203.46],
 ]
 sources.VSS = [
-  ["M9", 60.74, 39.54], ["M9", 60.74, 33.54], ["M9", 60.74, 27.54], ["M9", 50.74, 39.54],
-  ["M9", 50.74, 33.54], ["M9", 50.74, 27.54], ["M9", 110.74, 39.54], ["M9", 110.74, 33.54],
-  ["M9", 110.74, 27.54], ["M9", 100.74, 39.54], ["M9", 100.74, 33.54], ["M9", 100.74, 27.54],
-  ["M9", 160.74, 39.54], ["M9", 160.74, 33.54], ["M9", 160.74, 27.54], ["M9", 150.74, 39.54],
-  ["M9", 150.74, 33.54], ["M9", 150.74, 27.54], ["M9", 210.74, 39.54], ["M9", 210.74, 33.54],
-  ["M9", 210.74, 27.54], ["M9", 200.74, 39.54], ["M9", 200.74, 33.54], ["M9", 200.74, 27.54],
-  ["M9", 260.74, 39.54], ["M9", 260.74, 33.54], ["M9", 260.74, 27.54], ["M9", 250.74, 39.54],
-  ["M9", 250.74, 33.54], ["M9", 250.74, 27.54], ["M9", 310.74, 39.54], ["M9", 310.74, 33.54],
-  ["M9", 310.74, 27.54], ["M9", 300.74, 39.54], ["M9", 300.74, 33.54], ["M9", 300.74, 27.54],
-  ["M9", 360.74, 39.54], ["M9", 360.74, 33.54], ["M9", 360.74, 27.54], ["M9", 350.74, 39.54],
-  ["M9", 350.74, 33.54], ["M9", 350.74, 27.54], ["M9", 410.74, 39.54], ["M9", 410.74, 33.54],
-  ["M9", 410.74, 27.54], ["M9", 400.74, 39.54], ["M9", 400.74, 33.54], ["M9", 400.74, 27.54],
-  ["M9", 60.74, 87.54], ["M9", 60.74, 81.54], ["M9", 50.74, 87.54], ["M9", 50.74, 81.54],
-  ["M9", 110.74, 87.54], ["M9", 110.74, 81.54], ["M9", 100.74, 87.54], ["M9", 100.74, 81.54],
-  ["M9", 160.74, 87.54], ["M9", 160.74, 81.54], ["M9", 150.74, 87.54], ["M9", 150.74, 81.54],
-  ["M9", 210.74, 87.54], ["M9", 210.74, 81.54], ["M9", 200.74, 87.54], ["M9", 200.74, 81.54],
-  ["M9", 260.74, 87.54], ["M9", 260.74, 81.54], ["M9", 250.74, 87.54], ["M9", 250.74, 81.54],
-  ["M9", 310.74, 87.54], ["M9", 310.74, 81.54], ["M9", 300.74, 87.54], ["M9", 300.74, 81.54],
-  ["M9", 360.74, 87.54], ["M9", 360.74, 81.54], ["M9", 350.74, 87.54], ["M9", 350.74, 81.54],
-  ["M9", 410.74, 87.54], ["M9", 410.74, 81.54], ["M9", 400.74, 87.54], ["M9", 400.74, 81.54],
-  ["M9", 60.74, 141.54], ["M9", 60.74, 135.54], ["M9", 60.74, 129.54], ["M9", 50.74, 141.54],
-  ["M9", 50.74, 135.54], ["M9", 50.74, 129.54], ["M9", 110.74, 141.54], ["M9", 110.74, 135.54],
-  ["M9", 110.74, 129.54], ["M9", 100.74, 141.54], ["M9", 100.74, 135.54], ["M9", 100.74, 129.54],
-  ["M9", 160.74, 141.54], ["M9", 160.74, 135.54], ["M9", 160.74, 129.54], ["M9", 150.74, 141.54],
-  ["M9", 150.74, 135.54], ["M9", 150.74, 129.54], ["M9", 210.74, 141.54], ["M9", 210.74, 135.54],
-  ["M9", 210.74, 129.54], ["M9", 200.74, 141.54], ["M9", 200.74, 135.54], ["M9", 200.74, 129.54],
-  ["M9", 260.74, 141.54], ["M9", 260.74, 135.54], ["M9", 260.74, 129.54], ["M9", 250.74, 141.54],
-  ["M9", 250.74, 135.54], ["M9", 250.74, 129.54], ["M9", 310.74, 141.54], ["M9", 310.74, 135.54],
-  ["M9", 310.74, 129.54], ["M9", 300.74, 141.54], ["M9", 300.74, 135.54], ["M9", 300.74, 129.54],
-  ["M9", 360.74, 141.54], ["M9", 360.74, 135.54], ["M9", 360.74, 129.54], ["M9", 350.74, 141.54],
-  ["M9", 350.74, 135.54], ["M9", 350.74, 129.54], ["M9", 410.74, 141.54], ["M9", 410.74, 135.54],
-  ["M9", 410.74, 129.54], ["M9", 400.74, 141.54], ["M9", 400.74, 135.54], ["M9", 400.74, 129.54],
-  ["M9", 60.74, 189.54], ["M9", 60.74, 183.54], ["M9", 60.74, 177.54], ["M9", 50.74, 189.54],
-  ["M9", 50.74, 183.54], ["M9", 50.74, 177.54], ["M9", 110.74, 189.54], ["M9", 110.74, 183.54],
-  ["M9", 110.74, 177.54], ["M9", 100.74, 189.54], ["M9", 100.74, 183.54], ["M9", 100.74, 177.54],
-  ["M9", 160.74, 189.54], ["M9", 160.74, 183.54], ["M9", 160.74, 177.54], ["M9", 150.74, 189.54],
-  ["M9", 150.74, 183.54], ["M9", 150.74, 177.54], ["M9", 210.74, 189.54], ["M9", 210.74, 183.54],
-  ["M9", 210.74, 177.54], ["M9", 200.74, 189.54], ["M9", 200.74, 183.54], ["M9", 200.74, 177.54],
-  ["M9", 260.74, 189.54], ["M9", 260.74, 183.54], ["M9", 260.74, 177.54], ["M9", 250.74, 189.54],
-  ["M9", 250.74, 183.54], ["M9", 250.74, 177.54], ["M9", 310.74, 189.54], ["M9", 310.74, 183.54],
-  ["M9", 310.74, 177.54], ["M9", 300.74, 189.54], ["M9", 300.74, 183.54], ["M9", 300.74, 177.54],
-  ["M9", 360.74, 189.54], ["M9", 360.74, 183.54], ["M9", 360.74, 177.54], ["M9", 350.74, 189.54],
-  ["M9", 350.74, 183.54], ["M9", 350.74, 177.54], ["M9", 410.74, 189.54], ["M9", 410.74, 183.54],
-  ["M9", 410.74, 177.54], ["M9", 400.74, 189.54], ["M9", 400.74, 183.54], ["M9", 400.74, 177.54],
-  ["M9", 60.74, 237.54], ["M9", 60.74, 231.54], ["M9", 50.74, 237.54], ["M9", 50.74, 231.54],
-  ["M9", 110.74, 237.54], ["M9", 110.74, 231.54], ["M9", 100.74, 237.54], ["M9", 100.74, 231.54],
-  ["M9", 160.74, 237.54], ["M9", 160.74, 231.54], ["M9", 150.74, 237.54], ["M9", 150.74, 231.54],
-  ["M9", 210.74, 237.54], ["M9", 210.74, 231.54], ["M9", 200.74, 237.54], ["M9", 200.74, 231.54],
-  ["M9", 260.74, 237.54], ["M9", 260.74, 231.54], ["M9", 250.74, 237.54], ["M9", 250.74, 231.54],
-  ["M9", 310.74, 237.54], ["M9", 310.74, 231.54], ["M9", 300.74, 237.54], ["M9", 300.74, 231.54],
-  ["M9", 360.74, 237.54], ["M9", 360.74, 231.54], ["M9", 350.74, 237.54], ["M9", 350.74, 231.54],
-  ["M9", 410.74, 237.54], ["M9", 410.74, 231.54], ["M9", 400.74, 237.54], ["M9", 400.74, 231.54],
+  ["M9", 58.58, 38.46], ["M9", 58.58, 32.46], ["M9", 58.58, 26.46], ["M9", 48.58, 38.46],
+  ["M9", 48.58, 32.46], ["M9", 48.58, 26.46], ["M9", 108.58, 38.46], ["M9", 108.58, 32.46],
+  ["M9", 108.58, 26.46], ["M9", 98.58, 38.46], ["M9", 98.58, 32.46], ["M9", 98.58, 26.46],
+  ["M9", 158.58, 38.46], ["M9", 158.58, 32.46], ["M9", 158.58, 26.46], ["M9", 148.58, 38.46],
+  ["M9", 148.58, 32.46], ["M9", 148.58, 26.46], ["M9", 208.58, 38.46], ["M9", 208.58, 32.46],
+  ["M9", 208.58, 26.46], ["M9", 198.58, 38.46], ["M9", 198.58, 32.46], ["M9", 198.58, 26.46],
+  ["M9", 258.58, 38.46], ["M9", 258.58, 32.46], ["M9", 258.58, 26.46], ["M9", 248.58, 38.46],
+  ["M9", 248.58, 32.46], ["M9", 248.58, 26.46], ["M9", 308.58, 38.46], ["M9", 308.58, 32.46],
+  ["M9", 308.58, 26.46], ["M9", 298.58, 38.46], ["M9", 298.58, 32.46], ["M9", 298.58, 26.46],
+  ["M9", 358.58, 38.46], ["M9", 358.58, 32.46], ["M9", 358.58, 26.46], ["M9", 348.58, 38.46],
+  ["M9", 348.58, 32.46], ["M9", 348.58, 26.46], ["M9", 408.58, 38.46], ["M9", 408.58, 32.46],
+  ["M9", 408.58, 26.46], ["M9", 398.58, 38.46], ["M9", 398.58, 32.46], ["M9", 398.58, 26.46],
+  ["M9", 58.58, 86.46], ["M9", 58.58, 80.46], ["M9", 48.58, 86.46], ["M9", 48.58, 80.46],
+  ["M9", 108.58, 86.46], ["M9", 108.58, 80.46], ["M9", 98.58, 86.46], ["M9", 98.58, 80.46],
+  ["M9", 158.58, 86.46], ["M9", 158.58, 80.46], ["M9", 148.58, 86.46], ["M9", 148.58, 80.46],
+  ["M9", 208.58, 86.46], ["M9", 208.58, 80.46], ["M9", 198.58, 86.46], ["M9", 198.58, 80.46],
+  ["M9", 258.58, 86.46], ["M9", 258.58, 80.46], ["M9", 248.58, 86.46], ["M9", 248.58, 80.46],
+  ["M9", 308.58, 86.46], ["M9", 308.58, 80.46], ["M9", 298.58, 86.46], ["M9", 298.58, 80.46],
+  ["M9", 358.58, 86.46], ["M9", 358.58, 80.46], ["M9", 348.58, 86.46], ["M9", 348.58, 80.46],
+  ["M9", 408.58, 86.46], ["M9", 408.58, 80.46], ["M9", 398.58, 86.46], ["M9", 398.58, 80.46],
+  ["M9", 58.58, 140.46], ["M9", 58.58, 134.46], ["M9", 58.58, 128.46], ["M9", 48.58, 140.46],
+  ["M9", 48.58, 134.46], ["M9", 48.58, 128.46], ["M9", 108.58, 140.46], ["M9", 108.58, 134.46],
+  ["M9", 108.58, 128.46], ["M9", 98.58, 140.46], ["M9", 98.58, 134.46], ["M9", 98.58, 128.46],
+  ["M9", 158.58, 140.46], ["M9", 158.58, 134.46], ["M9", 158.58, 128.46], ["M9", 148.58, 140.46],
+  ["M9", 148.58, 134.46], ["M9", 148.58, 128.46], ["M9", 208.58, 140.46], ["M9", 208.58, 134.46],
+  ["M9", 208.58, 128.46], ["M9", 198.58, 140.46], ["M9", 198.58, 134.46], ["M9", 198.58, 128.46],
+  ["M9", 258.58, 140.46], ["M9", 258.58, 134.46], ["M9", 258.58, 128.46], ["M9", 248.58, 140.46],
+  ["M9", 248.58, 134.46], ["M9", 248.58, 128.46], ["M9", 308.58, 140.46], ["M9", 308.58, 134.46],
+  ["M9", 308.58, 128.46], ["M9", 298.58, 140.46], ["M9", 298.58, 134.46], ["M9", 298.58, 128.46],
+  ["M9", 358.58, 140.46], ["M9", 358.58, 134.46], ["M9", 358.58, 128.46], ["M9", 348.58, 140.46],
+  ["M9", 348.58, 134.46], ["M9", 348.58, 128.46], ["M9", 408.58, 140.46], ["M9", 408.58, 134.46],
+  ["M9", 408.58, 128.46], ["M9", 398.58, 140.46], ["M9", 398.58, 134.46], ["M9", 398.58, 128.46],
+  ["M9", 58.58, 188.46], ["M9", 58.58, 182.46], ["M9", 58.58, 176.46], ["M9", 48.58, 188.46],
+  ["M9", 48.58, 182.46], ["M9", 48.58, 176.46], ["M9", 108.58, 188.46], ["M9", 108.58, 182.46],
+  ["M9", 108.58, 176.46], ["M9", 98.58, 188.46], ["M9", 98.58, 182.46], ["M9", 98.58, 176.46],
+  ["M9", 158.58, 188.46], ["M9", 158.58, 182.46], ["M9", 158.58, 176.46], ["M9", 148.58, 188.46],
+  ["M9", 148.58, 182.46], ["M9", 148.58, 176.46], ["M9", 208.58, 188.46], ["M9", 208.58, 182.46],
+  ["M9", 208.58, 176.46], ["M9", 198.58, 188.46], ["M9", 198.58, 182.46], ["M9", 198.58, 176.46],
+  ["M9", 258.58, 188.46], ["M9", 258.58, 182.46], ["M9", 258.58, 176.46], ["M9", 248.58, 188.46],
+  ["M9", 248.58, 182.46], ["M9", 248.58, 176.46], ["M9", 308.58, 188.46], ["M9", 308.58, 182.46],
+  ["M9", 308.58, 176.46], ["M9", 298.58, 188.46], ["M9", 298.58, 182.46], ["M9", 298.58, 176.46],
+  ["M9", 358.58, 188.46], ["M9", 358.58, 182.46], ["M9", 358.58, 176.46], ["M9", 348.58, 188.46],
+  ["M9", 348.58, 182.46], ["M9", 348.58, 176.46], ["M9", 408.58, 188.46], ["M9", 408.58, 182.46],
+  ["M9", 408.58, 176.46], ["M9", 398.58, 188.46], ["M9", 398.58, 182.46], ["M9", 398.58, 176.46],
+  ["M9", 58.58, 236.46], ["M9", 58.58, 230.46], ["M9", 48.58, 236.46], ["M9", 48.58, 230.46],
+  ["M9", 108.58, 236.46], ["M9", 108.58, 230.46], ["M9", 98.58, 236.46], ["M9", 98.58, 230.46],
+  ["M9", 158.58, 236.46], ["M9", 158.58, 230.46], ["M9", 148.58, 236.46], ["M9", 148.58, 230.46],
+  ["M9", 208.58, 236.46], ["M9", 208.58, 230.46], ["M9", 198.58, 236.46], ["M9", 198.58, 230.46],
+  ["M9", 258.58, 236.46], ["M9", 258.58, 230.46], ["M9", 248.58, 236.46], ["M9", 248.58, 230.46],
+  ["M9", 308.58, 236.46], ["M9", 308.58, 230.46], ["M9", 298.58, 236.46], ["M9", 298.58, 230.46],
+  ["M9", 358.58, 236.46], ["M9", 358.58, 230.46], ["M9", 348.58, 236.46], ["M9", 348.58, 230.46],
+  ["M9", 408.58, 236.46], ["M9", 408.58, 230.46], ["M9", 398.58, 236.46], ["M9", 398.58, 230.46],
 ]
 
 [[goal]]

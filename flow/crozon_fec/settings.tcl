@@ -102,13 +102,15 @@ set block_clock_pin clk
 # at the input ports in function mode, whose hold counts from a register's
 # early clock with no credit for the tree that it shares with the capturing
 # register (R33d: cfg_in_valid +20.4 ps in the flow, +12.3 ps at sign-off).
-# So the registers and partitions behind the input ports take 8 ps more
-# hold uncertainty in the flow, at every stage. Until release 1.3 the whole
-# level kept 20 ps, and of the clock-gated top's 1,565 hold buffers at the
-# tree, 520 scan hops and 69 data ends met 15 ps before repair (R47a); the
-# top then took 1,275 in all (R47c).
+# So the registers behind the input ports take 5 ps more hold uncertainty
+# in the flow, at every stage, and keep the 20 ps of release 1.2: with 8 ps
+# more, two hold buffers on cfg_out_ready ahead of its 54 loads left the
+# top +46.0 ps of setup at sign-off (R48), under the 47 ps asked. Until
+# release 1.3 the whole level kept 20 ps, and of the clock-gated top's
+# 1,565 hold buffers at the tree, 520 scan hops and 69 data ends met 15 ps
+# before repair (R47a); the top then took 1,275 in all (R47c).
 set hold_margin 15
-set input_hold_extra 8
+set input_hold_extra 5
 # The ECO on the extracted layout keeps as much hold in hand as release 1.0
 # signed off with (+11.8 ps at FF), and a little more.
 set eco_hold_margin 15

@@ -4,15 +4,16 @@ set sram_masters {fakeregfile_128x64}
 set hard_blocks {}
 
 # outline
-# The outline comes from the routed cell area, not from a growth guess. The
-# first routed layout of the clock-gated RTL (R41) held 8,584 um2 of cells,
-# taps and register files, 47.0% of release 1.2's core. At 48% routed
-# utilization that needs a core of 17,883 um2, and a 1:2 core of whole sites
-# (0.054 um) and rows (0.27 um) is 93.96 x 190.08 um (1,740 sites by 704
-# rows, 48.1%). With the 1.08 um core margin (four rows, twenty sites) the
-# die is 96.12 x 192.24 um, exactly 1:2.
-set die_width 96.12
-set die_height 192.24
+# The outline comes from the routed cell area, not from a growth guess.
+# With the clock gates' hold repair held to its margin (R48), the routed
+# partition held 8,358 um2 of cells, taps and register files, 46.8% of the
+# core of R41 to R48 (93.96 x 190.08 um), under the floorplan check's band.
+# At 48% routed utilization that needs a core of 17,413 um2, and a 1:2 die
+# of whole sites (0.054 um) and rows (0.27 um) with the 1.08 um core margin
+# (four rows, twenty sites) is 95.04 x 190.08 um: a core of 92.88 x 187.92
+# um (1,720 sites by 696 rows, 17,454 um2, 47.9%).
+set die_width 95.04
+set die_height 190.08
 set core_margin 1.08
 
 # routing
@@ -54,8 +55,8 @@ set sram_grid_halo 1.0
 # partition, where the partition routes no M6 signal. Each strap pair with
 # its spacing to the next wire takes 12 of the 84.4 M6 tracks (0.064 um
 # pitch) in a 5.4 um pitch, so 72.4 / 84.4 = 85.8% of the band's tracks stay
-# free. A third of the partition's 3,004 M6 tracks (192.24 / 0.064) is 1,001,
-# so the band is 1,001 x 0.064 / 0.858 = 74.7 um high.
+# free. A third of the partition's 2,970 M6 tracks (190.08 / 0.064) is 990,
+# so the band is 990 x 0.064 / 0.858 = 73.8 um high.
 set m6_track_pitch 0.064
 set m6_free_share [expr {1.0 - 12 * $m6_track_pitch / $strap_pitch}]
 set m6_band_height [expr {$die_height / 3.0 / $m6_free_share}]
