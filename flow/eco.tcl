@@ -25,9 +25,14 @@ foreach inst [$block getInsts] {
 
 # repair
 # Global routing stays open, so that the repair's new and resized cells get
-# routes; the extracted nets keep their parasitics until they change.
+# routes; the extracted nets keep their parasitics until they change. Where
+# the level's settings ask for it, setup is repaired first, aiming at
+# $setup_target as at the tree and the global route.
 global_route -start_incremental
-set repair_setup 0
+set repair_setup $eco_repair_setup
+# On a routed layout the setup repair changes only the cells of failing
+# paths, so that few nets are routed again.
+set setup_options {-few_cells}
 set repair_hold_margin $eco_hold_margin
 source flow/repair_timing.tcl
 

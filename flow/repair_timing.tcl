@@ -1,5 +1,6 @@
-# Setup and hold repair of a stage, setup first aiming at $setup_target (ps),
-# then hold aiming at $repair_hold_margin; with $repair_setup 0 hold alone.
+# Setup and hold repair of a stage, setup first aiming at $setup_target (ps)
+# with $setup_options if set, then hold aiming at $repair_hold_margin; with
+# $repair_setup 0 hold alone.
 # A level that names hold cells lets the hold repair alone use them. Where
 # the level's settings ask for it, the hold repair takes
 # HOLD_REPAIR_TO_MARGIN_ARGS, and pads no end that meets the margin.
@@ -12,7 +13,7 @@ if {$hold_repair_to_margin} {
 }
 
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_target
+  repair_timing -setup -setup_margin $setup_target {*}[expr {[info exists setup_options] ? $setup_options : {}}]
 }
 
 if {[llength $hold_cells]} {

@@ -76,6 +76,8 @@ set estimate_by_rules 0
 set hold_cells {}
 # The ECO on the extracted layout needs little in hand.
 set eco_hold_margin 5
+# The ECO repairs hold alone unless a level's settings ask for setup first.
+set eco_repair_setup 0
 # Extra hold uncertainty (ps) at the registers behind the input ports: see
 # input_hold_uncertainty in clocking.tcl and each level's settings.
 set input_hold_extra 0

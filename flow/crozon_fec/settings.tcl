@@ -114,6 +114,14 @@ set input_hold_extra 5
 # The ECO on the extracted layout keeps as much hold in hand as release 1.0
 # signed off with (+11.8 ps at FF), and a little more.
 set eco_hold_margin 15
+# The hold repair at the global route may spend setup down to 10 ps, and
+# on the input ports, whose hold and setup budgets both count from the mean
+# clock arrival, it took setup from the configuration inputs'
+# paths: sign-off read cfg_out_ready into the configuration decoder at
+# +46.0 ps (R48, two BUFx2 on the input) and +36.3 ps (R49a, on the
+# partition's new outline, an HB1xp67), under the 47 ps asked. So the ECO
+# repairs setup first, on the extracted layout, then hold (R49b: +49.4 ps).
+set eco_repair_setup 1
 # Estimates from the global route on foretell extraction by the platform's
 # rules.
 # Without them the global routes read the strip's clock 32 ps late at the

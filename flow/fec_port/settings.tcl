@@ -121,7 +121,8 @@ set hold_margin 16
 set hold_repair_to_margin 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Repaired only up to the margin, ends sit closer to it, and after detailed
-# routing the worst read 10.8 ps in the flow's extraction (R46b). Flat timing reads
-# the partition's own hold 4 to 6 ps worse, so the ECO on the extracted
-# layout keeps 12 ps in hand.
-set eco_hold_margin 12
+# routing the worst read 10.8 ps in the flow's extraction (R46b). Sign-off
+# read hold 2 ps worse than the flow's ECO stage, at a register file's
+# address pin (+10.4 ps against 12 in hand, R48; +10.2 ps, R49a), so the
+# ECO on the extracted layout keeps 14 ps in hand (R49b: +12.0 ps).
+set eco_hold_margin 14
