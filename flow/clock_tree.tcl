@@ -392,6 +392,40 @@ foreach inst $partitions {
   }
 }
 
+# lockup latches
+# A scan lockup latch opens on the falling edge of its clock, and sign-off
+# takes its arrival at that edge, which comes through the tree some 50 ps
+# after the rising edge: on the leaf that it shares with the port's reset
+# register, the three lockups of the top's chain 0 read 587 to 592 ps at
+# SS against the registers' 491 to 521 ps, and set sign-off's clock skew
+# (101 ps, R48). Each lockup moves from its leaf buffer to that buffer's
+# input net, one buffer ahead, and a leaf buffer left without loads goes
+# (R49b: 62.1 ps).
+# The latches pass scan data between shift phases only.
+set lockup_masters [regsub {_R$} $lockup_latch {_*}]
+set lockups [lmap inst [$block getInsts] {
+  expr {[string match $lockup_masters [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach inst $lockups {
+  set iterm [$inst findITerm CLK]
+  set leaf_net [$iterm getNet]
+  set driver ""
+  foreach candidate [$leaf_net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  $iterm connect [[$driver findITerm A] getNet]
+  puts "Lockup latch [$inst getName] ahead of [$driver getName]"
+  if {[$leaf_net getITermCount] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+  }
+}
+
 # late branches
 # Behind each port's clock mux the builder pads a short branch to the
 # tree's depth without counting the mux's own delay. Port 3's reset
