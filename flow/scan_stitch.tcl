@@ -89,6 +89,29 @@ proc flop_gate {inst} {
   return ""
 }
 
+# The flops of one half of a strip, in groups of one clock gate each (the
+# free flops one group), the groups by their members' mean height, upwards
+# or downwards, and each group's flops in the half's own order.
+proc gate_groups {half upwards} {
+  set groups {}
+  foreach flop $half {
+    dict lappend groups [flop_gate [lindex $flop 0]] $flop
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set mean [expr {[tcl::mathop::+ 0 {*}[lmap flop $members {lindex $flop 2}]] / double([llength $members])}]
+    lappend keyed [list $mean $gate $members]
+  }
+  set order [lsort -real -index 0 [expr {$upwards ? "-increasing" : "-decreasing"}] [lsort -index 1 $keyed]]
+  set result {}
+  foreach entry $order {
+    foreach flop [lindex $entry 2] {
+      lappend result [lindex $flop 0]
+    }
+  }
+  return $result
+}
+
 # The core is cut west to east into one strip a chain, each with its share
 # of flops (lengths differ by one at most). A chain starts at the south end
 # of its strip, runs north through the strip's west half and comes back
@@ -106,13 +129,18 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   set half [expr {$size / 2}]
   set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  # Within each half the free flops come first and then each clock gate's
+  # Within each half each clock gate's flops come together, and the free
   # flops together, so that a hop seldom leaves its branch of the tree. A
   # hop between two branches shares less of the clock path, and the first
   # gated layout took 1,305 hold buffer chains on shift hops against 437.
-  set north [lsort -index 3 [lmap flop $north {linsert $flop end [flop_gate [lindex $flop 0]]}]]
-  set south [lsort -index 3 [lmap flop $south {linsert $flop end [flop_gate [lindex $flop 0]]}]]
-  lappend chains [lmap flop [concat $north $south] {lindex $flop 0}]
+  # The groups follow one another by their mean height, north-going in the
+  # west half and south-going in the east half, so that the chain still
+  # ends near the south edge: ordered by gate name, chains ended on a gate's
+  # flops far up the strip, and the top timed the partition's chain outputs
+  # from there against its function budget for scan_out (+34.9 ps, R50).
+  set north [gate_groups $north 1]
+  set south [gate_groups $south 0]
+  lappend chains [concat $north $south]
 }
 lset chains 0 [concat $foreign [lindex $chains 0]]
 
