@@ -91,15 +91,36 @@ proc register_arrivals {scene} {
   return $found
 }
 
-# Hold at the input ports. Where a level sets $input_hold_extra, the clock
-# pins of the registers that the data inputs reach carry that much more
-# hold uncertainty than the SDC's own in the flow's timing, so that the hold
-# repair keeps more in hand there than elsewhere. Partitions are left out:
-# their clock pin times every input pin, and the input ports' paths into
-# them kept 20 ps at the top without repair. Sign-off reads the SDC as it
-# stands.
+# Hold at the input ports and behind the partitions. Where a level sets
+# $input_hold_extra, the clock pins of the registers that the data inputs
+# reach carry that much more hold uncertainty than the SDC's own in the
+# flow's timing, and where it sets $partition_hold_extra, so do those of
+# the registers that the partitions' outputs reach, so that the hold
+# repair keeps more in hand there than elsewhere. Partitions themselves are
+# left out: their clock pin times every input pin, and the input ports'
+# paths into them kept 20 ps at the top without repair. Sign-off reads the
+# SDC as it stands.
+proc hold_extra_pins {sources extra pins} {
+  foreach pin [get_fanout -from $sources -endpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      set name [get_full_name $clock_pin]
+      if {![dict exists $pins $name] || [lindex [dict get $pins $name] 0] < $extra} {
+        dict set pins $name [list $extra $clock_pin]
+      }
+    }
+  }
+  return $pins
+}
 proc input_hold_uncertainty {mode} {
-  if {$::input_hold_extra <= 0} {
+  set partition_extra [expr {[info exists ::partition_hold_extra] ? $::partition_hold_extra : 0}]
+  if {$::input_hold_extra <= 0 && $partition_extra <= 0} {
     return
   }
   set sdc constraints/$::level.$mode.sdc
@@ -109,30 +130,36 @@ proc input_hold_uncertainty {mode} {
   if {[llength $found] != 2} {
     error "input_hold_uncertainty: $sdc must set one hold uncertainty, found [expr {[llength $found] / 2}]"
   }
-  set uncertainty [expr {[lindex $found 1] + $::input_hold_extra}]
-  set skipped [concat $::scan_enable_port scan_mode]
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend skipped [get_full_name $source]
+  set base [lindex $found 1]
+  set pins {}
+  if {$::input_hold_extra > 0} {
+    set skipped [concat $::scan_enable_port scan_mode]
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend skipped [get_full_name $source]
+      }
     }
+    set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
+    set pins [hold_extra_pins $inputs $::input_hold_extra $pins]
   }
-  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
-  set clock_pins {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
+  if {$partition_extra > 0} {
+    set outputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] in $::hard_blocks} {
+        lappend outputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+      }
     }
-    set cell [get_cells -of_objects $pin]
-    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
-      continue
-    }
-    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
-      dict set clock_pins [get_full_name $clock_pin] $clock_pin
-    }
+    set pins [hold_extra_pins $outputs $partition_extra $pins]
   }
-  if {![dict size $clock_pins]} {
-    error "input_hold_uncertainty: no register behind the input ports in $mode"
+  if {![dict size $pins]} {
+    error "input_hold_uncertainty: no register behind the input ports or partitions in $mode"
   }
-  set_clock_uncertainty -hold $uncertainty [dict values $clock_pins]
-  puts "Input ports, $mode: [dict size $clock_pins] clock pins behind them take $uncertainty ps of hold uncertainty"
+  set by_extra {}
+  dict for {name entry} $pins {
+    dict lappend by_extra [lindex $entry 0] [lindex $entry 1]
+  }
+  dict for {extra clock_pins} $by_extra {
+    set_clock_uncertainty -hold [expr {$base + $extra}] $clock_pins
+    puts "Hold, $mode: [llength $clock_pins] clock pins take [expr {$base + $extra}] ps of hold uncertainty"
+  }
 }

@@ -78,9 +78,11 @@ set hold_cells {}
 set eco_hold_margin 5
 # The ECO repairs hold alone unless a level's settings ask for setup first.
 set eco_repair_setup 0
-# Extra hold uncertainty (ps) at the registers behind the input ports: see
-# input_hold_uncertainty in clocking.tcl and each level's settings.
+# Extra hold uncertainty (ps) at the registers behind the input ports and
+# behind the partitions' outputs: see input_hold_uncertainty in clocking.tcl
+# and each level's settings.
 set input_hold_extra 0
+set partition_hold_extra 0
 
 # routing
 set layer_adjustment 0.25

@@ -111,6 +111,10 @@ set block_clock_pin clk
 # before repair (R47a); the top then took 1,275 in all (R47c).
 set hold_margin 15
 set input_hold_extra 5
+# Sign-off read a partition's output into the lane crossbar's first stage
+# at +8.8 ps of hold (R50), 6 ps under the ECO's 15, so the registers
+# behind the partitions' outputs take 5 ps more hold uncertainty too.
+set partition_hold_extra 5
 # The ECO on the extracted layout keeps as much hold in hand as release 1.0
 # signed off with (+11.8 ps at FF), and a little more.
 set eco_hold_margin 15
