@@ -47,6 +47,43 @@ View                                    Release 1.2 against release 1.1
                                         function mode (release 1.1: +8.9 ps)
 ======================================= ==================================================
 
+Release 1.3 (clock gating) is in progress at the head and not released;
+chip integration should keep release 1.2's views until it is. Against
+release 1.2, every hand-off view of release 1.3 changes, and so does the
+footprint (figures from R52, commit ``5751052``, ``make signoff handoff``
+in a fresh clone):
+
+======================================= ==================================================
+View                                    Release 1.3 against release 1.2
+======================================= ==================================================
+``crozon_fec.gds``                      changed: new RTL (80 clock gates), new partition
+                                        outline and a new layout of both levels
+``crozon_fec.lef``                      changed: the macro is 432.16 x 241.92 um
+                                        (104,548 um2) instead of 440.8 x 246.24 um
+                                        (108,543 um2); signal pins keep their edges and
+                                        order but move with the narrower partitions;
+                                        the M9 supply straps keep their pitch
+``crozon_fec_*.lib`` (all six)          changed: new arcs from the new layout
+``crozon_fec.v``                        changed: the gated RTL's netlist
+``crozon_fec_CORNER.spef``,             changed
+``fec_port_CORNER.spef``
+``crozon_fec.MODE.sdc``                 changed values: the same constraints, with the
+                                        mean clock arrival and its reference pins of the
+                                        new layout written out
+``reports/``                            written again: IR maps and flat hold reports of
+                                        the new layout
+======================================= ==================================================
+
+The bump array that the IR figures assume stays 8 by 5 a rail on a 50 um
+pitch, centred on the new outline, so each feed point moves with the
+centre (208 points a rail, in the top's sign-off configuration). In
+function mode the macro's registers see the mean clock arrival of
+515 ps at SS, 359 ps at TT and 271 ps at FF (sign-off's
+figures, R52; release 1.2: 500, 346 and 261 ps). At the workload the macro
+draws 179.7 mW with the memories at the specification's figures (release
+1.2: 198.3 mW), and the own IR check estimates 45.25 mW in shift mode
+(release 1.2: 45.9 mW). The rest of this note describes release 1.2.
+
 ===================================== ==================================================
 View                                  Use
 ===================================== ==================================================

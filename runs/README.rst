@@ -74,6 +74,28 @@ R43   -            crozon_fec  R42c, sign-off         +78.5    0        +13.3   
 R44   -            both        scan order, flow only  +60.6    0        +14.8     0        0     -             39,625   ``clock_gating.rst``
 R45   ``643aecd``  fec_port    gated, sign-off        +91.1    0        +12.2     0        0     6,210 cells   39,625   ``clock_gating.rst``
 R45   ``643aecd``  crozon_fec  gated, sign-off        +78.5    0        +13.3     0        0     4,118 cells   29,275   ``clock_gating.rst``
+R46a  ``dbb9d9b``  fec_port    rebuild, flow only     +60.6    0        +14.8     0        -     -             39,625   ``clock_gating.rst``
+R46b  -            fec_port    hold repair, flow only +83.3    0        +10.8     0        -     -             -        ``clock_gating.rst``
+R46c  -            fec_port    leaf groups, IR only   -        -        -         -        -     -             -        ``clock_gating.rst``
+R46d  -            fec_port    BUFx8 leaves, tree     -        -        -         -        -     -             -        ``clock_gating.rst``
+R46e  -            fec_port    clock cells, IR only   -        -        -         -        -     -             -        ``clock_gating.rst``
+R46f  -            fec_port    M5 pairs, flow only    +70.7    0        +12.8     0        -     -             38,087   ``clock_gating.rst``
+R47a  ``dbb9d9b``  crozon_fec  rebuild, global route  +71.0    0        +20.0     0        -     -             29,275   ``clock_gating.rst``
+R47b  -            crozon_fec  hold margin, tree      -        -        -         -        -     -             -        ``clock_gating.rst``
+R47c  -            crozon_fec  hold margin, flow only +64.6    0        +15.1     0        -     -             28,960   ``clock_gating.rst``
+R48   ``9d93263``  fec_port    gated, sign-off        +91.3    0        +10.4     0        0     6,044 cells   38,087   ``clock_gating.rst``
+R48   ``9d93263``  crozon_fec  gated, sign-off        +46.0    0        +13.9     0        0     4,093 cells   28,972   ``clock_gating.rst``
+R49a  -            fec_port    new outline, slack     +83.5    0        +10.2     0        -     -             -        ``clock_gating.rst``
+R49a  -            crozon_fec  new outline, slack     +36.3    0        +13.1     0        -     -             -        ``clock_gating.rst``
+R49b  -            fec_port    ECO margin, slack      +83.5    0        +12.0     0        -     -             38,333   ``clock_gating.rst``
+R49b  -            crozon_fec  ECO setup, slack       +49.4    0        +10.9     0        -     -             28,959   ``clock_gating.rst``
+R50   ``25dc5c8``  fec_port    gated, sign-off        +83.5    0        +12.0     0        0     6,065 cells   38,333   ``clock_gating.rst``
+R50   ``25dc5c8``  crozon_fec  gated, sign-off        +34.9    0        +8.8      0        0     4,094 cells   -        ``clock_gating.rst``
+R51   -            fec_port    chain ends, slack      +89.5    0        +11.9     0        -     -             -        ``clock_gating.rst``
+R51   -            crozon_fec  chain ends, slack      +69.0    0        +12.5     0        -     -             -        ``clock_gating.rst``
+R52   ``5751052``  fec_port    gated, sign-off        +89.5    0        +11.9     0        0     6,071 cells   38,486   ``clock_gating.rst``
+R52   ``5751052``  crozon_fec  gated, sign-off        +53.6    0        +13.9     0        0     4,084 cells   29,115   ``clock_gating.rst``
+R53   -            fec_port    early gates, tree      -        -        -         -        -     -             -        ``clock_gating.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -131,6 +153,17 @@ THREADS=8 signoff handoff power-split SIGNOFF_FLAGS=--release`` at
 ``c95c5ea``), which passed at both levels in 1 h 9 min 18 s; R40a, the
 same command beside CI, ran out of memory in the partition's rtl check. ``eco1_site.png`` is the ECO site, drawn from
 R39's DEF by ``eco/eco1/site_picture.py``.
+
+R41 to R53 are release 1.3's runs (``clock_gating.rst``). R46 and R47 were
+working copies from ``dbb9d9b`` restarted at the clock tree on the same
+detailed placement (R46f from the power grid), with the flow's figures
+after the ECO stage; R46c to R46e, R47b and R53 were decided by the IR
+check, the tree stage or the hold-buffer count alone and have no slack.
+R48, R50 and R52 were ``make THREADS=8 signoff handoff power-split
+SIGNOFF_FLAGS=--record`` in a fresh clone, one row a level (R52 in 41 min
+20 s). R49a, R49b and R51 were working copies signed off with ``signoff run
+--only slack,clocks``. ``crozon_fec_routed_r52.png`` is R52's routed top,
+drawn by ``make pictures``.
 
 ``crozon_fec_routed.png`` is R35's routed top and ``fec_port_routed.png``
 R24's routed partition, both drawn by ``make pictures``.
