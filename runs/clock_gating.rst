@@ -211,7 +211,8 @@ What failed or went unchecked
 * Sign-off's clock skew of the partition reads 34.2 ps (release 1.2:
   28.7 ps); the clocks check passes it.
 * The release run was not made, since targets are missed.
-* CI: see ``tb/pending`` and the README for the run on this work.
+* CI (``.ci/run``) passed on ``5751052`` in a fresh clone with an empty
+  HOME in 19 min 17 s; later commits change records and documents only.
 * Two new mutant survivors are gaps of the locked bench
   (``tb/mutants.rst``).
 * The own IR check counts gated clock nets at full activity.
