@@ -233,20 +233,20 @@ check-floorplan-fails:
 	  || { echo "floorplan check passed a signal on M6 in the partition's band"; exit 1; }
 	@echo "floorplan check failed on a routed signal in the M6 band as it should"
 
-# The stage check must fail on shift timing with scan_en held at 1, where
-# OpenSTA stops the clock's rise at every clock gate. The router's own timer
-# passes it, so this runs in OpenROAD on the stage's DEF. It needs a level
-# with clock gates. The same check with scan_en freed is shown alongside:
-# OpenSTA still stops the rise behind a gate whose ENA is tied high.
+# The stage check must fail on shift timing with scan_en held at 1 on its
+# port, where OpenSTA stops the clock's rise at every clock gate. The
+# router's own timer passes it, so this runs in OpenROAD on the stage's DEF.
+# It needs a level with clock gates. The check on the committed shift SDC,
+# which holds the scan flops' SE pins instead, is shown alongside.
 .PHONY: check-unclocked-fails
-check-unclocked-fails: build/fec_port/8_scan_stitch.odb flow/check_stage.tcl flow/clocking.tcl
+check-unclocked-fails: build/fec_port/8_scan_stitch.odb flow/check_stage.tcl flow/clocking.tcl constraints/fec_port.shift.sdc
 	@mkdir -p build/flowdev
-	@for keep in 1 0; do \
-	  LEVEL=fec_port STAGE=8_scan_stitch MODE=shift LAYOUT=build/fec_port/8_scan_stitch.def KEEP_SCAN_ENABLE_CASE=$$keep \
-	    openroad -threads $(THREADS) -no_init -no_splash -exit -log build/flowdev/unclocked_$$keep.log flow/check_stage.tcl \
-	    > build/flowdev/unclocked_$$keep.txt; \
+	@for hold in 1 0; do \
+	  LEVEL=fec_port STAGE=8_scan_stitch MODE=shift LAYOUT=build/fec_port/8_scan_stitch.def HOLD_SCAN_ENABLE_PORT=$$hold \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit -log build/flowdev/unclocked_$$hold.log flow/check_stage.tcl \
+	    > build/flowdev/unclocked_$$hold.txt; \
 	done; \
-	echo "scan_en free:"; grep "clocks shift" build/flowdev/unclocked_0.txt; \
+	echo "committed shift SDC:"; grep "clocks shift" build/flowdev/unclocked_0.txt; \
 	echo "scan_en held at 1:"; grep "^FAIL clocks shift" build/flowdev/unclocked_1.txt \
 	  || { echo "clock check passed shift timing with scan_en held at 1"; exit 1; }
 	@echo "clock check failed with scan_en held at 1 as it should"

@@ -60,9 +60,7 @@ if {[llength [lsearch -all -inline -not $lines {}]]} {
 }
 
 # clocked registers
-# Checked as the flow times the mode, with scan_en free in shift, after the
-# committed SDC passed the checks above as it stands.
-free_scan_enable $mode
+hold_scan_enable_port $mode
 set unclocked [unclocked_register_pins]
 set registers [llength [all_registers -clock_pins]]
 if {[llength $unclocked]} {

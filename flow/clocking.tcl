@@ -1,16 +1,13 @@
 # Shift-mode scan enable and unclocked registers, for every session that times the layout
 
-# The shift SDCs hold scan_en at 1 by case analysis. OpenSTA passes no
-# rising edge through an integrated clock gate whose SE or ENA is held at 1,
-# so every register behind a gate would go unclocked in shift without a
-# message. The flow's own timing frees scan_en again after reading a shift
-# SDC (sign-off reads the SDC as it stands). KEEP_SCAN_ENABLE_CASE=1 keeps
-# the case analysis, for the check that must then fail.
-proc free_scan_enable {mode} {
-  if {$mode ne "shift" || ([info exists ::env(KEEP_SCAN_ENABLE_CASE)] && $::env(KEEP_SCAN_ENABLE_CASE))} {
-    return
+# The shift SDCs hold the scan flops' SE pins at 1 and leave scan_en free,
+# because OpenSTA passes no rising edge through a clock gate whose SE is
+# held at 1. HOLD_SCAN_ENABLE_PORT=1 holds scan_en itself at 1 as well, for
+# the clock check that must then fail.
+proc hold_scan_enable_port {mode} {
+  if {$mode eq "shift" && [info exists ::env(HOLD_SCAN_ENABLE_PORT)] && $::env(HOLD_SCAN_ENABLE_PORT)} {
+    set_case_analysis 1 [get_ports $::scan_enable_port]
   }
-  unset_case_analysis [get_ports $::scan_enable_port]
 }
 
 # Register clock pins that miss either edge of their clock. A gate that is

@@ -24,8 +24,6 @@ switch $view {
     set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
     set ::macro_view 1
     read_sdc constraints/$top.$mode.sdc
-    source flow/clocking.tcl
-    free_scan_enable $mode
     source $platform/setRC.tcl
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     if {$mode eq "func"} {

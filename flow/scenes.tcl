@@ -11,6 +11,5 @@ source flow/clocking.tcl
 foreach mode {func shift} {
   set_mode $mode
   read_sdc -mode $mode constraints/$level.$mode.sdc
-  free_scan_enable $mode
   input_hold_uncertainty $mode
 }

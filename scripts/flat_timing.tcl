@@ -1,7 +1,6 @@
 # Flat timing of the macro with the partition's routed netlist in every copy (MODE, CORNER, TOP_NETLIST, TOP_SPEF, PORT_NETLIST, PORT_SPEF, SDC)
 source scripts/flat_load.tcl
 source flow/clocking.tcl
-free_scan_enable $mode
 
 # clocked registers
 set unclocked [unclocked_register_pins]
