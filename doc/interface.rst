@@ -76,7 +76,8 @@ Transmit
    symbols in order, bit 0 of each symbol first, 25 bits a cycle. Codewords
    follow each other without a gap, 1,360 bits a lane each.
 6. Until codeword 0 starts, and while the transmit path is in reset, every
-   lane sends the idle word ``25'h0AAAAAA`` each cycle.
+   lane sends the idle word ``25'h0AAAAAA`` each cycle. Codeword 0 starts at
+   bit 0 of a lane word.
 
 Receive
 ^^^^^^^
@@ -88,7 +89,8 @@ Receive
 2. Locked lanes are deskewed (up to 192 cycles between the earliest and the
    latest marker), reordered by FEC lane number and de-interleaved back to
    codeword order. The port is aligned when all four lanes are locked with
-   four different FEC lane numbers.
+   four different FEC lane numbers and the latest lane's marker has
+   arrived, up to the skew after the last lane locks.
 3. The codeword stream goes to the decoder at ten symbols a cycle
    (``rs_dec``), starting with a marker codeword.
 4. The corrected message comes back in 52 beats (``rs_cor``) and is turned
@@ -233,8 +235,14 @@ Port                  Dir    Bits  Meaning
 ``stat_rx_blocks``    out    2     PCS blocks delivered this cycle
 ===================== ====== ===== ==================================================
 
+``rst_n`` is registered at its pin like the other ports, so the logic is in
+reset from the cycle after ``rst_n`` is low at the pin, and ``pcs_tx_ready``
+is 0 from that cycle.
+
 ``stat_*`` ports carry one cycle's increments. They are pulses or counts, not
-levels, and are 0 while the logic behind them is in reset.
+levels, and are 0 while the logic behind them is in reset. They report the
+cycle before, so after ``rst_n`` is low at the pin they are 0 from the
+second cycle.
 
 A transfer at ``pcs_tx`` happens in a cycle where ``pcs_tx_ready`` is 1 at
 the pin: each valid block presented then is accepted. Because ready and data
@@ -338,13 +346,17 @@ response then carries the data: one word for a register, two for a counter
 
 The error flag is set, with no data words, for a target or address that
 does not exist, a write without exactly one data word, or a read with data
-words. Words up to ``cfg_in_last`` are then discarded.
+words. Words up to ``cfg_in_last`` are then discarded. Header bits [30:28]
+and [15:8] are ignored, and a write to a read-only register is answered
+without error and changes nothing.
 
 Requests are carried out one at a time in arrival order, so a read after a
 write to the same register returns the written value. A register write takes
-effect in the datapath within eight cycles of the data word's transfer. The
-decoder buffers at least four input words, so ``cfg_in_ready`` drops early
-enough for the two pin registers.
+effect in the datapath within eight cycles of the data word's transfer, or
+of the first response word of the request ahead of it if that comes later.
+The decoder buffers at least four input words, so ``cfg_in_ready`` drops
+early enough for the two pin registers. ``cfg_in_ready`` is 0 in every
+cycle in which the decoder is in reset, the first included.
 
 Port registers (target *p*)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -366,15 +378,26 @@ Addr   Name         Acc  Reset    Fields
 ====== ============ ==== ======== ================================================
 
 Writing 1 to TX_RESET or RX_RESET starts that direction's reset sequence
-(see *Resets*). The bit reads 1 until the sequence ends and is cleared by
-hardware; writing 0 does nothing.
+(see *Resets*), and writing 0 does nothing. Each bit reads 1 while that
+direction's reset sequence runs, whatever started it. A write of 1 during
+the sequence is ignored.
 
 TX_MODE selects what the transmit lanes send: 0 the FEC codewords, 1
-PRBS31, 2 PRBS9, 3 the idle word. Each write of CONTROL restarts the
-generators from their seeds. The FEC path keeps running behind a PRBS mode,
-and its codewords reappear, from wherever they are, when TX_MODE returns to
-0. RX_CHECK selects the checkers' polynomial (0 off, 1 PRBS31, 2 PRBS9);
-each write of CONTROL makes them search for lock again.
+PRBS31, 2 PRBS9, 3 the idle word. A CONTROL write that changes TX_MODE
+restarts the generators from their seeds, and the lanes change mode in the
+cycle after the restart, beginning with the seed word, so every lane word
+belongs to the old mode or to the new one. A write that keeps TX_MODE
+leaves the generators running. During a transmit reset the lanes send the
+idle word in every TX_MODE, and a PRBS mode starts again from its seeds
+when the reset ends. The FEC path keeps running behind a PRBS mode, and its
+codewords reappear, from wherever they are, when TX_MODE returns to 0.
+
+RX_CHECK selects the checkers' polynomial (0 off, 1 PRBS31, 2 PRBS9), and 3
+acts as 0. Every CONTROL write makes the checkers search for lock again.
+Since a write that keeps TX_MODE does not break the stream, a checker at the
+end of a loop of any delay then locks on the stream that follows the write.
+
+PRBS_INJECT reads 0. A transmit reset discards an injection not yet sent.
 
 AM_PERIOD values below 2 act as 2. A new value is taken by each direction at
 the end of its next reset.
@@ -407,11 +430,11 @@ Counters (target 9)
 
 Counter ``16p + n`` counts for port *p*. Counts are 64 bits and wrap.
 
-=== ================= ===============================================
+=== ================= ==================================================================
 n   Counter           Increment
-=== ================= ===============================================
+=== ================= ==================================================================
 0-3 PRBS_ERR lane n   PRBS bit errors on receive lane *n* (0 to 25 a cycle)
-4-7 COR_SYM lane n-4  corrected symbols on FEC lane *n-4* (``rs_cor_count``)
+4-7 COR_SYM lane n-4  corrected symbols on FEC lane *n-4* (``rs_cor_count``), also with ``rs_cor_uncorr``
 8   CW_TOTAL          corrected messages received (``rs_cor_start``)
 9   CW_CORRECTED      of those, correctable with at least one correction
 10  CW_UNCORR         of those, uncorrectable
@@ -420,7 +443,7 @@ n   Counter           Increment
 13  RX_LOCK_LOST      receive lock losses
 14  TX_BLOCKS         PCS blocks accepted at ``pcs_tx``
 15  RX_BLOCKS         PCS blocks delivered at ``pcs_rx``
-=== ================= ===============================================
+=== ================= ==================================================================
 
 A read returns the number of increments since the last clear or reset, up
 to the cycle in which the read samples the counter, which lies between the
@@ -461,15 +484,20 @@ underrun):
 4. It is released, and ``pcs_tx_ready`` rises one cycle later. The path then
    drops blocks until a marker group starts codeword 0.
 
-A port's receive reset sequence (RX_RESET, or a lock loss after alignment):
-``pcs_rx_valid`` and ``rs_dec_valid`` fall at once, the receive datapath
-and the PRBS checkers are reset and held for 455 cycles while ``rs_cor``
-beats are ignored, and the lanes are then searched again.
-The hold shows as STATUS bit 1 (rx in reset), which reads 1 for exactly 455
-cycles. After an RX_RESET write, ``rs_dec_valid`` is 0 from the cycle after
-the first in which bit 1 reads 1. After a lock loss it is already 0 in that
+After a TX_RESET write or a transmit error, STATUS bit 0 (tx in reset)
+reads 1 for exactly 459 cycles, the four-cycle drain and the 455-cycle
+hold.
+
+A port's receive reset sequence (RX_RESET, or a lock loss after alignment)
+resets the receive datapath and the PRBS checkers, holds them for 455
+cycles and then searches the lanes again. The hold shows as STATUS bit 1
+(rx in reset), which reads 1 for exactly 455 cycles. ``pcs_rx_valid`` is 0
+from the cycle after the first in which bit 1 reads 1, whatever the cause.
+After an RX_RESET write, ``rs_dec_valid`` is 0 from the cycle after the
+first in which bit 1 reads 1. After a lock loss it is already 0 in that
 first cycle, so the last ``rs_dec`` beat comes one cycle earlier against
-the hold than after a write.
+the hold than after a write. ``rs_cor`` beats are ignored from the cycle
+before the first in which bit 1 reads 1 to the cycle before the last.
 
 No reset of one port disturbs the other ports, the top's registers or the
 counters.
@@ -484,7 +512,12 @@ The transmit path checks two things while framed:
 - **framing**: the first block of each marker codeword is an AM of PCS lane
   0, and no AM of PCS lane 0 appears anywhere else;
 - **underrun**: each codeword's message is complete in memory when its lane
-  output starts, and its parity has arrived before the lanes reach it.
+  output starts, and its parity has arrived before the lanes reach it. At
+  the pins, a message whose last ``rs_enc`` beat, or a parity whose last
+  ``rs_par`` beat, comes 12 or more cycles before the lanes need it (the
+  codeword's first word, or symbol 514, at ``lane_tx_data``) is never
+  missing. One that comes in the cycle the lanes need it, or later, is
+  missing. In between, either outcome is allowed.
 
 Either error sets its EVENTS bit, pulses its ``stat_*`` port, and starts a
 transmit reset sequence. The far end then loses lock, and the link comes
@@ -497,7 +530,9 @@ The search tests ``AM_SEARCH_OFFSETS`` bit offsets of each lane a cycle. A
 lane locks within ``ceil(25 / AM_SEARCH_OFFSETS) + 2`` marker periods of
 lane data (the search waits while the lane carries the idle word). A locked
 lane checks its marker every period, and three misses in a row lose the
-lock. The deskew memory absorbs up to 192 cycles (180 ns) between the
+lock. A marker with any bit of M0 to M2 or M4 to M6 wrong is a miss. A lane
+that loses its lock before the port is aligned searches again, with no
+event, no ``stat_rx_lock_lost`` pulse and no receive reset. The deskew memory absorbs up to 192 cycles (180 ns) between the
 earliest and latest marker at the partition's lane pins, or half the marker
 period if that is shorter (54 cycles at *P* = 2, so skew tests use *P* of 8
 or more). A larger skew sets the EVENTS bit and the lanes are searched
@@ -531,7 +566,11 @@ A checker seeds itself from the received bits until four cycles in a row
 match their prediction, then locks and runs free, counting each
 mismatching bit once on ``stat_prbs_err``. It stays locked until CONTROL is
 written or the receive path is reset, so that it can count 25 errors a
-cycle.
+cycle. A transmit reset breaks the stream (idle words, then the seeds
+again), so a checker that stays locked across it at the end of a loop
+counts errors until CONTROL is written. Two CONTROL writes that leave a
+PRBS mode and return to it within the delay of a loop can likewise leave
+the checker locked on the stream from before them.
 
 Order of requests on shared resources
 -------------------------------------
@@ -544,8 +583,9 @@ Counter clear and its own flush              Increments before the sample cycle 
                                              those in flight to memory.
 Counter read or clear and the zero sweep     Waits for the sweep, then as above.
 Two requests on ``cfg_in``                   Carried out in arrival order, one at a time.
-Register write during traffic                Takes effect within eight cycles; AM_PERIOD at the next
-                                             reset of each direction.
+Register write during traffic                Takes effect within eight cycles of its data word, or
+                                             of the first response word of the request ahead if
+                                             later. AM_PERIOD at the next reset of each direction.
 Crossbar or loopback write during traffic    One cycle switches every changed lane; whole words.
 Port reset and codec beats in flight         ``rs_par`` or ``rs_cor`` beats during the sequence are
                                              dropped; the codec drops its partial codeword on the
