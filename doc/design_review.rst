@@ -144,10 +144,10 @@ finding came with a failing case, and the flow or the plan carries the fix.
      - The tree stage places each gate at the centre of its flops, builds its branch first as one level of leaf buffers, lets the builder hang the gate at the depth its branch needs, then sizes the gate (or moves it up a level) until its flops' mean arrival meets the free flops'. The stage report gives skew, port-register skew and gated against free mean arrival at SS and FF.
      - Tree-stage report of every routed run (``runs/clock_gating.rst``), held to 28.7 ps (partition) and 62.3 ps (top) of skew and 15.9 and 17.1 ps at the port registers; sign-off's clocks check at both levels
    * - CG-2
-     - Both shift SDCs hold ``scan_en`` at 1, and OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the flow's shift timing would leave every gated register unclocked and without hold repair on its chain hops.
+     - Both shift SDCs hold ``scan_en`` at 1, and OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so shift timing leaves every gated register unclocked and its chain hops untimed, in the flow, in sign-off and in the hand-off SDC.
      - high
-     - The flow's own timing undoes that case analysis after reading each shift SDC (``flow/clocking.tcl``); sign-off reads the SDC as it stands. The stage check and the stage report fail on, and count, every register that no clock edge reaches, in both modes.
-     - ``make check-unclocked-fails`` (in CI: the check fails with the case analysis kept), the stage report's count of unclocked registers (0 in every scene), sign-off shift hold at FF at both levels, and ``make check-flat-timing``
+     - The shift SDCs hold the scan flops' SE pins at 1 instead, and give ``scan_en`` the shift budget of each phase, so the flow, sign-off and the hand-off read the same constraints with every register clocked. The stage check and the stage report fail on, and count, every register that no clock edge reaches, in both modes.
+     - ``make check-unclocked-fails`` (in CI: the check fails with ``scan_en`` held on its port), the stage report's count of unclocked registers (0 in every scene), sign-off shift setup and hold at both levels, and ``make check-flat-timing``
    * - CG-3
      - The scan stitcher traced a flop's clock back through pin A of each driver, and a gated flop's driver is a clock gate, so the stage stopped with an error.
      - medium
