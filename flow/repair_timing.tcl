@@ -20,6 +20,13 @@ if {[llength $hold_cells]} {
   unset_dont_use $hold_cells
 }
 repair_timing -hold -setup_margin $setup_margin -hold_margin $repair_hold_margin {*}$hold_options
+
+# A delay cell that the hold repair puts ahead of a group of memory pins can
+# break the slew limit once the wires are known (in R54 an HB1xp67 drove
+# four write mask pins at 460 ps at SS). repair_design mends such drivers,
+# and a second hold pass restores whatever hold the mend took.
+repair_design
+repair_timing -hold -setup_margin $setup_margin -hold_margin $repair_hold_margin {*}$hold_options
 if {[llength $hold_cells]} {
   set_dont_use $hold_cells
 }

@@ -6,6 +6,32 @@ read_db $build_dir/7_global_place.odb
 set block [ord::get_db_block]
 set scan_enable [$block findNet $scan_enable_port]
 
+# scan enable buffer
+# scan_en switches in shift, so its port drives one buffer, as every
+# switching port does, and the flops, gates and chain ends hang behind it.
+# A level whose placement buffered its ports has that buffer already.
+set port_loads [$scan_enable getITerms]
+set first_load [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] == 1 && [string match BUF* [[$first_load getMaster] getName]]} {
+  set scan_enable [[$first_load findITerm Y] getNet]
+} else {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] scan_enable_buffer]
+  set buffered [odb::dbNet_create $block scan_enable_buffered]
+  foreach iterm $port_loads {
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $scan_enable
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set scan_enable $buffered
+  puts "Scan enable buffer on $scan_enable_port: [llength $port_loads] loads"
+}
+
 # scan flops with their places
 set flops {}
 foreach inst [$block getInsts] {

@@ -27,6 +27,7 @@ set scan_enable_port scan_en
 set scan_chain_limit 450
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_enable_buffer BUFx2_ASAP7_75t_R
 
 # clock tree (ps)
 # The tree is built of RVT buffers, priced by M5's resistance (19 ohm/um)
