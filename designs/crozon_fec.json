@@ -79,7 +79,8 @@
       "+test=counters",
       "+test=golden",
       "+test=markers",
-      "+test=status_snapshot"
+      "+test=status_snapshot",
+      "+test=prbs_switch"
     ]
   },
   "spec": "doc/interface.rst",
