@@ -80,7 +80,8 @@
       "+test=golden",
       "+test=markers",
       "+test=status_snapshot",
-      "+test=prbs_switch"
+      "+test=prbs_switch",
+      "+test=prbs_rewrite"
     ],
     "instance": "dut.u_port0"
   },
