@@ -81,7 +81,8 @@
       "+test=markers",
       "+test=status_snapshot",
       "+test=prbs_switch",
-      "+test=prbs_rewrite"
+      "+test=prbs_rewrite",
+      "+test=reset_ready"
     ]
   },
   "spec": "doc/interface.rst",
