@@ -79,7 +79,10 @@
       "+test=counters",
       "+test=golden",
       "+test=markers",
-      "+test=status_snapshot"
+      "+test=status_snapshot",
+      "+test=prbs_switch",
+      "+test=prbs_rewrite",
+      "+test=reset_ready"
     ]
   },
   "spec": "doc/interface.rst",
