@@ -79,10 +79,7 @@
       "+test=counters",
       "+test=golden",
       "+test=markers",
-      "+test=status_snapshot",
-      "+test=prbs_switch",
-      "+test=prbs_rewrite",
-      "+test=reset_ready"
+      "+test=status_snapshot"
     ]
   },
   "spec": "doc/interface.rst",
