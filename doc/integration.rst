@@ -122,7 +122,9 @@ have no arcs to the shift clocks. The shift models hold ``scan_mode`` at 1,
 so they have no arcs to ``clk``, and hold the scan flops' SE pins at 1
 inside the macro. ``scan_en`` stays free there, with the shift budget of
 every phase (0 to 2 ns), so that the registers behind the clock gates are
-clocked and their scan hops timed. ``rst_n`` is asynchronous at the pin: the
+clocked and their scan hops timed. A change of ``scan_en`` must lead the
+next shift pulse of every phase by two shift periods (10 ns), the bound that
+the shift SDC puts on its paths counted from another phase's budget. ``rst_n`` is asynchronous at the pin: the
 models carry only the 500 ps bound on its wire to the first synchronizer
 stage, as a setup arc, and no hold arc. Capture mode, with ``scan_en`` at 0 and a shift
 clock pulsing, is not signed off and has no model. The models are
