@@ -126,3 +126,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # address pin (+10.4 ps against 12 in hand, R48; +10.2 ps, R49a), so the
 # ECO on the extracted layout keeps 14 ps in hand (R49b: +12.0 ps).
 set eco_hold_margin 14
+# Sign-off read the partition's input ports 5 ps under the flow's ECO stage
+# (scan_in[14] +9.6 ps against +14.9, R55), as at the top, since their hold
+# counts from a register's clock and gets no credit for the shared tree. So
+# the registers behind the input ports take 5 ps more hold uncertainty
+# (R55's partition from its tree on: +12.5 ps, 1,688 hold buffers).
+set input_hold_extra 5
