@@ -50,26 +50,34 @@ View                                    Release 1.2 against release 1.1
 Release 1.3 (clock gating) is in progress at the head and not released;
 chip integration should keep release 1.2's views until it is. Against
 release 1.2, every hand-off view of release 1.3 changes, and so does the
-footprint (figures from R52, commit ``5751052``, ``make signoff handoff``
-in a fresh clone):
+footprint (figures from R57, commit ``97e8917``, the targets of ``make
+signoff handoff`` in a fresh clone):
 
 ======================================= ==================================================
 View                                    Release 1.3 against release 1.2
 ======================================= ==================================================
-``crozon_fec.gds``                      changed: new RTL (80 clock gates), new partition
+``crozon_fec.gds``                      changed: new RTL (80 clock gates, PRBS restart and
+                                        readies in reset mended), new partition
                                         outline and a new layout of both levels
 ``crozon_fec.lef``                      changed: the macro is 432.16 x 241.92 um
                                         (104,548 um2) instead of 440.8 x 246.24 um
                                         (108,543 um2); signal pins keep their edges and
                                         order but move with the narrower partitions;
                                         the M9 supply straps keep their pitch
-``crozon_fec_*.lib`` (all six)          changed: new arcs from the new layout
+``crozon_fec_*.lib`` (all six)          changed: new arcs from the new layout; the shift
+                                        models hold ``scan_mode`` and the scan flops' SE
+                                        pins at 1 and keep ``scan_en`` free, with arcs to
+                                        every phase
 ``crozon_fec.v``                        changed: the gated RTL's netlist
 ``crozon_fec_CORNER.spef``,             changed
 ``fec_port_CORNER.spef``
-``crozon_fec.MODE.sdc``                 changed values: the same constraints, with the
-                                        mean clock arrival and its reference pins of the
-                                        new layout written out
+``crozon_fec.MODE.sdc``                 function: the same constraints, with the mean
+                                        clock arrival and its reference pins of the new
+                                        layout written out; shift: the case analysis on
+                                        the scan flops' SE pins instead of ``scan_en``,
+                                        which takes the shift budget of every phase, and
+                                        its paths counted from another phase bound to
+                                        10 ns with no hold check
 ``reports/``                            written again: IR maps and flat hold reports of
                                         the new layout
 ======================================= ==================================================
@@ -78,11 +86,17 @@ The bump array that the IR figures assume stays 8 by 5 a rail on a 50 um
 pitch, centred on the new outline, so each feed point moves with the
 centre (208 points a rail, in the top's sign-off configuration). In
 function mode the macro's registers see the mean clock arrival of
-515 ps at SS, 359 ps at TT and 271 ps at FF (sign-off's
-figures, R52; release 1.2: 500, 346 and 261 ps). At the workload the macro
-draws 179.7 mW with the memories at the specification's figures (release
-1.2: 198.3 mW), and the own IR check estimates 45.25 mW in shift mode
-(release 1.2: 45.9 mW). The rest of this note describes release 1.2.
+496 ps at SS, 346 ps at TT and 262 ps at FF (sign-off's
+figures, R57; release 1.2: 500, 346 and 261 ps). At the workload the macro
+draws 180.3 mW with the memories at the specification's figures (release
+1.2: 198.3 mW), and the own IR check estimates 45.31 mW in shift mode
+(release 1.2: 45.9 mW). With release 1.3 the shift timing reaches every
+register behind the clock gates, and a change of ``scan_en`` must lead
+the next shift pulse of every phase by two shift periods (10 ns), the
+bound that the shift SDC puts on its paths counted from another phase's
+budget. ``pcs_tx_ready`` and ``cfg_in_ready`` are 0 from the first cycle
+of their logic's reset, and a CONTROL write that keeps TX_MODE no longer
+restarts the PRBS generators (``doc/interface.rst``). The rest of this note describes release 1.2.
 
 ===================================== ==================================================
 View                                  Use
@@ -118,13 +132,8 @@ merged.
 
 Each model leaves out what its mode holds constant or bounds by other
 means. The function models hold ``scan_mode`` and ``scan_en`` at 0, so they
-have no arcs to the shift clocks. The shift models hold ``scan_mode`` at 1,
-so they have no arcs to ``clk``, and hold the scan flops' SE pins at 1
-inside the macro. ``scan_en`` stays free there, with the shift budget of
-every phase (0 to 2 ns), so that the registers behind the clock gates are
-clocked and their scan hops timed. A change of ``scan_en`` must lead the
-next shift pulse of every phase by two shift periods (10 ns), the bound that
-the shift SDC puts on its paths counted from another phase's budget. ``rst_n`` is asynchronous at the pin: the
+have no arcs to the shift clocks, and the shift models hold both at 1, so
+they have no arcs to ``clk``. ``rst_n`` is asynchronous at the pin: the
 models carry only the 500 ps bound on its wire to the first synchronizer
 stage, as a setup arc, and no hold arc. Capture mode, with ``scan_en`` at 0 and a shift
 clock pulsing, is not signed off and has no model. The models are

@@ -96,6 +96,12 @@ R51   -            crozon_fec  chain ends, slack      +69.0    0        +12.5   
 R52   ``5751052``  fec_port    gated, sign-off        +89.5    0        +11.9     0        0     6,071 cells   38,486   ``clock_gating.rst``
 R52   ``5751052``  crozon_fec  gated, sign-off        +53.6    0        +13.9     0        0     4,084 cells   29,115   ``clock_gating.rst``
 R53   -            fec_port    early gates, tree      -        -        -         -        -     -             -        ``clock_gating.rst``
+R54   ``e431ec9``  fec_port    repair, sign-off cut   +95.2    0        +14.4     0        -     -             38,237   ``prbs_reset_shift.rst``
+R55   -            fec_port    repair, sign-off       +121.3   0        +9.6      0        0     6,063 cells   38,205   ``prbs_reset_shift.rst``
+R55   -            crozon_fec  repair, sign-off       +61.7    0        +11.5     0        0     4,120 cells   28,719   ``prbs_reset_shift.rst``
+R56   ``83b19ec``  both        out of memory          -        -        -         0        -     -             28,719   ``prbs_reset_shift.rst``
+R57   ``97e8917``  fec_port    repair, sign-off       +108.2   0        +12.5     0        0     6,068 cells   38,165   ``prbs_reset_shift.rst``
+R57   ``97e8917``  crozon_fec  repair, sign-off       +78.3    0        +12.9     0        0     4,066 cells   28,621   ``prbs_reset_shift.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -172,3 +178,10 @@ check of R29's layout at 1.25 times the workload estimate, drawn by
 ``scripts/ir_map.py`` in ``make handoff``: dark blue is no drop and red the
 worst, 10.08 mV at a memory clock buffer. Each partition is one point
 there, since the top sees it as one instance.
+
+R54 to R57 carry the PRBS, reset-ready and shift-timing repair
+(``prbs_reset_shift.rst``). R54's figures are the partition flow's, since
+its sign-off was stopped after the electrical check failed. R55 was a
+working copy of ``4bd0d75`` from R54's global placement, and R57 a fresh
+clone of ``97e8917`` with ``--record``, whose sign-off ran one level at a
+time after R56 and R57's first attempt ran out of memory.
