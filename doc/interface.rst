@@ -497,7 +497,8 @@ After an RX_RESET write, ``rs_dec_valid`` is 0 from the cycle after the
 first in which bit 1 reads 1. After a lock loss it is already 0 in that
 first cycle, so the last ``rs_dec`` beat comes one cycle earlier against
 the hold than after a write. ``rs_cor`` beats are ignored from the cycle
-before the first in which bit 1 reads 1 to the cycle before the last.
+before the first in which bit 1 reads 1 to the cycle before the last, and a
+message whose beat 0 comes in the cycle before that is lost with the reset.
 
 No reset of one port disturbs the other ports, the top's registers or the
 counters.
