@@ -394,8 +394,9 @@ codewords reappear, from wherever they are, when TX_MODE returns to 0.
 
 RX_CHECK selects the checkers' polynomial (0 off, 1 PRBS31, 2 PRBS9), and 3
 acts as 0. Every CONTROL write makes the checkers search for lock again.
-Since a write that keeps TX_MODE does not break the stream, a checker at the
-end of a loop of any delay then locks on the stream that follows the write.
+On a clean loop of any delay, a checker ends locked on the stream that
+follows the write, and counts no more errors once that stream has come
+round the loop (see *PRBS*).
 
 PRBS_INJECT reads 0. A transmit reset discards an injection not yet sent.
 
@@ -567,11 +568,15 @@ A checker seeds itself from the received bits until four cycles in a row
 match their prediction, then locks and runs free, counting each
 mismatching bit once on ``stat_prbs_err``. It stays locked until CONTROL is
 written or the receive path is reset, so that it can count 25 errors a
-cycle. A transmit reset breaks the stream (idle words, then the seeds
-again), so a checker that stays locked across it at the end of a loop
-counts errors until CONTROL is written. Two CONTROL writes that leave a
-PRBS mode and return to it within the delay of a loop can likewise leave
-the checker locked on the stream from before them.
+cycle. While locked, it also checks the received bits against their own
+prediction. When four words in a row follow the polynomial there and its
+state mispredicts the fourth, the generator has restarted (after a transmit
+reset, or a TX_MODE change that reached the checker after its search), and
+the checker loads its state from the received bits in the next cycle. On a
+clean loop it therefore counts errors on at most the first seven words of
+the restarted PRBS31 stream, or six of PRBS9. Bit errors follow the
+polynomial only in a pattern that is itself the PRBS, and an inverted lane
+never does, so these are counted without a reload.
 
 Order of requests on shared resources
 -------------------------------------

@@ -133,12 +133,6 @@ What failed or went unchecked
   is the last of release 1.3's open targets.
 * Two full runs side by side exceed the machine's 47 GB: R56 and R57 each
   lost a Yosys to the kernel. Sign-off must run one level at a time.
-* A transmit reset in a PRBS mode breaks the stream, so a checker that
-  stays locked across it at the end of a loop counts errors until CONTROL
-  is written, and two writes that leave a PRBS mode and return to it within
-  a loop's delay can leave a checker on the old stream. The interface
-  specification states both. The bench's lane checker follows neither case,
-  and no run covers them.
 * The bench reports two TX_MODE changes less than 12 cycles apart as an
   error rather than following them, and still leaves 12 cycles unchecked
   after a CONTROL write that keeps the FEC mode.
