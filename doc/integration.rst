@@ -95,8 +95,10 @@ register behind the clock gates, and a change of ``scan_en`` must lead
 the next shift pulse of every phase by two shift periods (10 ns), the
 bound that the shift SDC puts on its paths counted from another phase's
 budget. ``pcs_tx_ready`` and ``cfg_in_ready`` are 0 from the first cycle
-of their logic's reset, and a CONTROL write that keeps TX_MODE no longer
-restarts the PRBS generators (``doc/interface.rst``). The rest of this note describes release 1.2.
+of their logic's reset, a CONTROL write that keeps TX_MODE no longer
+restarts the PRBS generators, and a locked PRBS checker follows a stream
+that restarted while the old one was still in the loop
+(``doc/interface.rst``). The rest of this note describes release 1.2.
 
 ===================================== ==================================================
 View                                  Use

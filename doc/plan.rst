@@ -507,9 +507,10 @@ on a review finding; synthesis gives the same cell count, and the layouts
 from R24 on are built from that RTL. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit.
 
-Release 1.3's RTL is frozen at commit ``c76399c``: the clock gates of
+Release 1.3's RTL is frozen at commit ``96a562d``: the clock gates of
 ``01407af``, with the PRBS restart and the readies in reset mended in
-``c76399c`` on three failing tests. The routed runs of the gated RTL, R41
+``c76399c`` on three failing tests, and the PRBS checkers' reload on a
+restarted stream in ``96a562d`` on a fourth. The routed runs of the gated RTL, R41
 to R53, called for layout and flow changes only: the partition's outline,
 setup and hold repair, the tree's gate balance and the clock cells' spacing,
 the scan order, the partition's M5 straps and the own scan check. A later
