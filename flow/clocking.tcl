@@ -93,10 +93,12 @@ proc register_arrivals {scene} {
 # reach carry that much more hold uncertainty than the SDC's own in the
 # flow's timing, and where it sets $partition_hold_extra, so do those of
 # the registers that the partitions' outputs reach, so that the hold
-# repair keeps more in hand there than elsewhere. Partitions themselves are
-# left out: their clock pin times every input pin, and the input ports'
-# paths into them kept 20 ps at the top without repair. Sign-off reads the
-# SDC as it stands.
+# repair keeps more in hand there than elsewhere. Partitions are left out
+# here, since their clock pin times every input pin. The input ports that
+# reach a partition take the same extra in function mode as an earlier
+# minimum input delay instead: R58's flow left them at +15.2 ps and
+# sign-off read +7.2 ps, where the partition's clock pin came 10.5 ps later
+# on sign-off's extraction. Sign-off reads the SDC as it stands.
 proc hold_extra_pins {sources extra pins} {
   foreach pin [get_fanout -from $sources -endpoints_only -flat] {
     if {[get_property $pin direction] ne "input"} {
@@ -115,6 +117,37 @@ proc hold_extra_pins {sources extra pins} {
   }
   return $pins
 }
+proc partition_input_hold {sdc inputs extra} {
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  foreach {line minimum} [regexp -all -inline -line {^set_input_delay .* -min (\S+) } $text] {
+    if {$minimum != 0} {
+      error "partition_input_hold: $sdc gives an input a minimum delay of $minimum, where 0 is taken"
+    }
+  }
+  set clock [lindex [regexp -inline -line {^create_clock -name (\S+)} $text] 1]
+  set unheld [lmap {line name} [regexp -all -inline -line {^set_false_path -hold -from \[get_ports (\S+)\]} $text] {set name}]
+  set ports {}
+  foreach port $inputs {
+    if {[get_full_name $port] in $unheld} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_property $pin direction] eq "input"
+          && [get_property [get_cells -of_objects $pin] ref_name] in $::hard_blocks} {
+        lappend ports $port
+        break
+      }
+    }
+  }
+  if {![llength $ports]} {
+    error "partition_input_hold: no input port reaches a partition"
+  }
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$extra}] $ports
+  puts "Hold, func: [llength $ports] input ports into the partitions take a minimum input delay of -$extra ps"
+}
+
 proc input_hold_uncertainty {mode} {
   set partition_extra [expr {[info exists ::partition_hold_extra] ? $::partition_hold_extra : 0}]
   if {$::input_hold_extra <= 0 && $partition_extra <= 0} {
@@ -138,6 +171,9 @@ proc input_hold_uncertainty {mode} {
     }
     set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
     set pins [hold_extra_pins $inputs $::input_hold_extra $pins]
+    if {$mode eq "func" && [llength $::hard_blocks]} {
+      partition_input_hold $sdc $inputs $::input_hold_extra
+    }
   }
   if {$partition_extra > 0} {
     set outputs {}
