@@ -102,6 +102,12 @@ R55   -            crozon_fec  repair, sign-off       +61.7    0        +11.5   
 R56   ``83b19ec``  both        out of memory          -        -        -         0        -     -             28,719   ``prbs_reset_shift.rst``
 R57   ``97e8917``  fec_port    repair, sign-off       +108.2   0        +12.5     0        0     6,068 cells   38,165   ``prbs_reset_shift.rst``
 R57   ``97e8917``  crozon_fec  repair, sign-off       +78.3    0        +12.9     0        0     4,066 cells   28,621   ``prbs_reset_shift.rst``
+R58   ``0e16185``  fec_port    relock, sign-off       +82.6    0        +12.3     0        0     6,213 cells   39,201   ``prbs_relock.rst``
+R58   ``0e16185``  crozon_fec  relock, sign-off       +70.7    0        +7.2      0        0     4,052 cells   28,538   ``prbs_relock.rst``
+R59   ``908727c``  fec_port    relock, sign-off       +82.6    0        +12.3     0        0     6,213 cells   39,201   ``prbs_relock.rst``
+R59   ``908727c``  crozon_fec  relock, sign-off       +77.1    0        +12.5     0        0     4,069 cells   28,856   ``prbs_relock.rst``
+R60   ``9a358e8``  fec_port    R59, sign-off again    +82.6    0        +12.3     0        0     6,213 cells   39,201   ``prbs_relock.rst``
+R60   ``9a358e8``  crozon_fec  R59, sign-off again    +77.1    0        +12.5     0        0     4,069 cells   28,856   ``prbs_relock.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -185,3 +191,8 @@ its sign-off was stopped after the electrical check failed. R55 was a
 working copy of ``4bd0d75`` from R54's global placement, and R57 a fresh
 clone of ``97e8917`` with ``--record``, whose sign-off ran one level at a
 time after R56 and R57's first attempt ran out of memory.
+
+R58 to R60 carry the PRBS checkers' reload (``prbs_relock.rst``). R58 and
+R59 are fresh clones of ``0e16185`` and ``908727c``, and R60 signs off
+R59's layouts again at ``9a358e8``, whose bench catches a mutant that R59's
+let through; only the bench changed between them.
