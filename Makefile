@@ -67,8 +67,8 @@ build/$(1)/7_global_place.odb: build/$(1)/6_scan_swap.odb constraints/$(1).func.
 build/$(1)/8_scan_stitch.odb: build/$(1)/7_global_place.odb
 build/$(1)/9_detail_place.odb: build/$(1)/8_scan_stitch.odb constraints/$(1).func.sdc
 build/$(1)/10_clock_tree.odb: build/$(1)/9_detail_place.odb constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-  flow/scenes.tcl flow/clocking.tcl flow/stage_report.tcl flow/repair_timing.tcl
-build/$(1)/11_global_route.odb: build/$(1)/10_clock_tree.odb flow/repair_timing.tcl
+  flow/scenes.tcl flow/clocking.tcl flow/stage_report.tcl flow/repair_timing.tcl flow/branches.tcl
+build/$(1)/11_global_route.odb: build/$(1)/10_clock_tree.odb flow/repair_timing.tcl flow/branches.tcl flow/clocking.tcl
 build/$(1)/12_detail_route.odb: build/$(1)/11_global_route.odb
 build/$(1)/13_eco.odb: build/$(1)/12_detail_route.odb flow/scenes.tcl flow/clocking.tcl flow/stage_report.tcl flow/repair_timing.tcl
 build/$(1)/14_finish.odb: build/$(1)/13_eco.odb

@@ -426,59 +426,296 @@ foreach inst $lockups {
   }
 }
 
-# late branches
-# Behind each port's clock mux the builder pads a short branch to the
-# tree's depth without counting the mux's own delay. Port 3's reset
-# register, which heads a scan chain and so counts as a port register, came
-# 56 ps after the mean arrival (R12) against the 47 ps allowed. A register
-# more than half a buffer late loses buffers from its own unbranched chain,
-# nearest first, until it is not.
-proc clock_arrival {pin} {
-  get_property $pin arrival_max_rise
-}
-proc register_clock_pins {} {
-  set pins {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-# The chain is walked only while the register (or the chain buffer below)
-# is its net's one load: a late register on a shared leaf net once took the
-# root buffer of the whole strip tree with it.
-proc chain_buffer {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [$net getITermCount] == 2 && [$net getBTermCount] == 0} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
+source flow/branches.tcl
+set_propagated_clock [all_clocks]
+
+# tree balance
+# The builder leaves its branches within its own skew bound, and the gates'
+# sizes reach only so far: in R59 the free registers spanned 27.7 ps at SS,
+# whole subtrees 13 ps either side of the mean, three receive deskew word
+# gates stayed 17 to 23 ps early at their smallest sizes and the receive
+# transcoder's pending words 14 to 16 ps late behind a buffer that the
+# builder put after their gates, 41.1 ps in all. From the top of the tree
+# down, each clock buffer or gate whose registers' mean arrival lies
+# further than $tree_tolerance from the mean of all registers takes the
+# step that brings it nearest, where one does by more than a picosecond:
+# another kind (of $clock_buffers, or of gate), alone or with a clock
+# buffer of its own either ahead of it or fed from its parent's input,
+# beside the parent. Every such cell of one depth tries each step at once;
+# one more round takes back a step that left its cell further off, with
+# the others taken, and a parent left without loads goes. The whole runs
+# $tree_balance_passes times, since a step high in the tree moves the
+# subtrees below it. Cells above a partition's clock pin or a lockup latch
+# keep their place, as placed above. Arrivals are the latest rise at the
+# slow corner, as for the gates.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $::clock_buffers || [string match ICG* $master]} {
+        return $inst
       }
-    }
-    if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_buffers} {
       return ""
     }
-    set input_net [[$driver findITerm A] getNet]
-    if {[$input_net getITermCount] == 2 && [$input_net getBTermCount] == 0} {
-      return $driver
-    }
-    set net $input_net
   }
   return ""
 }
-set_propagated_clock [all_clocks]
+proc clock_input_iterm {inst} {
+  $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+proc clock_input {inst} {
+  [clock_input_iterm $inst] getNet
+}
+proc clock_output_pin {inst} {
+  sta_pin $inst [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+set gate_kinds [lsort [lmap master [get_lib_cells */ICG*_ASAP7_75t_R] {get_name $master}]]
+# {cell {depth registers}} of every clock buffer and gate above a register
+proc clock_subtrees {} {
+  set block [ord::get_db_block]
+  set depths {}
+  set registers {}
+  set held {}
+  foreach pin [register_clock_pins] {
+    set ancestors {}
+    set driver [clock_driver [[$block findITerm [get_full_name $pin]] getNet]]
+    while {$driver ne ""} {
+      lappend ancestors $driver
+      set driver [clock_driver [clock_input $driver]]
+    }
+    set depth [llength $ancestors]
+    foreach inst $ancestors {
+      incr depth -1
+      dict set depths [$inst getName] $depth
+      dict lappend registers [$inst getName] $pin
+    }
+  }
+  # the buffers above a partition's clock pin or a lockup latch
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $::hard_blocks} {
+      set iterm [$inst findITerm $::block_clock_pin]
+    } elseif {[string match $::lockup_masters [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [clock_driver [$iterm getNet]]
+    while {$driver ne ""} {
+      dict set held [$driver getName] 1
+      set driver [clock_driver [clock_input $driver]]
+    }
+  }
+  set subtrees {}
+  dict for {name depth} $depths {
+    if {![dict exists $held $name]} {
+      dict set subtrees $name [dict create depth $depth registers [dict get $registers $name]]
+    }
+  }
+  return $subtrees
+}
+proc subtree_offset {registers mean} {
+  expr {[mean_arrival $registers] - $mean}
+}
+proc balance_steps {kinds} {
+  set steps {}
+  foreach kind $kinds {
+    lappend steps [list kind {} $kind]
+    foreach how {ahead split} {
+      foreach master $::clock_buffers {
+        lappend steps [list $how $master $kind]
+      }
+    }
+  }
+  return $steps
+}
+set buffer_steps [balance_steps $clock_buffers]
+set gate_steps [balance_steps $gate_kinds]
+proc apply_step {name step} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  lassign $step how master kind
+  set input [clock_input $inst]
+  $inst swapMaster [[ord::get_db] findMaster $kind]
+  if {$how eq "kind"} {
+    return {}
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_balance_$::balance_index]
+  set feed [odb::dbNet_create $block clknet_balance_$::balance_index]
+  incr ::balance_index
+  $feed setSigType CLOCK
+  if {$how eq "ahead"} {
+    [$buffer findITerm A] connect $input
+    $buffer setLocation {*}[$inst getLocation]
+  } else {
+    set parent [clock_driver $input]
+    [$buffer findITerm A] connect [clock_input $parent]
+    $buffer setLocation {*}[$parent getLocation]
+  }
+  [$buffer findITerm Y] connect $feed
+  [clock_input_iterm $inst] connect $feed
+  $buffer setPlacementStatus PLACED
+  lappend ::balance_cells [$buffer getName]
+  return [list $buffer $feed]
+}
+set balance_index 0
+set balance_cells {}
+proc node_steps {name} {
+  expr {[string match ICG* [[[[ord::get_db_block] findInst $name] getMaster] getName]] ? $::gate_steps : $::buffer_steps}
+}
+for {set pass 0} {$pass < $tree_balance_passes} {incr pass} {
+  estimate_parasitics -placement
+  set subtrees [clock_subtrees]
+  set depths [lsort -integer -unique [lmap {name entry} $subtrees {dict get $entry depth}]]
+  foreach depth $depths {
+    set register_pins [register_clock_pins]
+    set mean [mean_arrival $register_pins]
+    # {cell {before input kind}} of the cells of this depth that are off
+    set off {}
+    dict for {name entry} $subtrees {
+      if {[dict get $entry depth] != $depth} {
+        continue
+      }
+      set offset [subtree_offset [dict get $entry registers] $mean]
+      if {abs($offset) > $tree_tolerance} {
+        set inst [$block findInst $name]
+        dict set off $name [list $offset [clock_input $inst] [[$inst getMaster] getName]]
+      }
+    }
+    if {![dict size $off]} {
+      continue
+    }
+    # each step, every cell of the depth at once
+    set results {}
+    set trial {}
+    set rounds 0
+    dict for {name entry} $off {
+      set rounds [expr {max($rounds, [llength [node_steps $name]])}]
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+      set applied {}
+      set saved_index $balance_index
+      set saved_cells $balance_cells
+      dict for {name entry} $off {
+        lassign $entry before input kind
+        set step [lindex [node_steps $name] $round]
+        if {$step eq ""} {
+          continue
+        }
+        lassign $step how master step_kind
+        set parent [clock_driver $input]
+        if {$how eq "split" && ($parent eq "" || [[$parent getMaster] getName] ni $clock_buffers)} {
+          continue
+        }
+        set added [apply_step $name $step]
+        if {[llength $added]} {
+          dict set trial $name $added
+        }
+        lappend applied $name
+      }
+      estimate_parasitics -placement
+      set mean [mean_arrival $register_pins]
+      foreach name $applied {
+        set inst [$block findInst $name]
+        if {[slowest_slew [concat [dict get $subtrees $name registers] [clock_output_pin $inst]]] > $clock_max_slew} {
+          continue
+        }
+        dict lappend results $name [list [lindex [node_steps $name] $round] [subtree_offset [dict get $subtrees $name registers] $mean]]
+      }
+      # back to where the depth started
+      dict for {name entry} $off {
+        lassign $entry before input kind
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster $kind]
+        [clock_input_iterm $inst] connect $input
+        if {[dict exists $trial $name]} {
+          lassign [dict get $trial $name] buffer feed
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $feed
+        }
+      }
+      set trial {}
+      set balance_index $saved_index
+      set balance_cells $saved_cells
+    }
+    # the best step of each cell
+    set chosen {}
+    dict for {name entry} $off {
+      lassign $entry before input kind
+      set best ""
+      set best_miss [expr {abs($before) - 1.0}]
+      if {[dict exists $results $name]} {
+        foreach result [dict get $results $name] {
+          lassign $result step offset
+          if {abs($offset) < $best_miss} {
+            set best $step
+            set best_miss [expr {abs($offset)}]
+          }
+        }
+      }
+      if {$best ne ""} {
+        dict set chosen $name $best
+      }
+    }
+    set added {}
+    dict for {name step} $chosen {
+      dict set added $name [apply_step $name $step]
+    }
+    # a step that left its cell further off, with the others taken, goes back
+    estimate_parasitics -placement
+    set mean [mean_arrival $register_pins]
+    dict for {name step} $chosen {
+      lassign [dict get $off $name] before input kind
+      set inst [$block findInst $name]
+      set offset [subtree_offset [dict get $subtrees $name registers] $mean]
+      if {abs($offset) >= abs($before)} {
+        $inst swapMaster [[ord::get_db] findMaster $kind]
+        [clock_input_iterm $inst] connect $input
+        if {[llength [dict get $added $name]]} {
+          lassign [dict get $added $name] buffer feed
+          set ::balance_cells [lsearch -all -inline -not -exact $::balance_cells [$buffer getName]]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $feed
+        }
+        puts [format "Tree balance, pass $pass, depth %d: %s %+.1f ps, %s taken back at %+.1f ps" $depth $name $before $step $offset]
+      } else {
+        puts [format "Tree balance, pass $pass, depth %d: %s %+.1f ps, %s, now %+.1f ps" $depth $name $before $step $offset]
+      }
+    }
+    # a parent left without loads goes
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in $clock_buffers} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [$output getITermCount] == 1 && [$output getBTermCount] == 0} {
+          puts "Tree balance: [$inst getName] left without loads, removed"
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $output
+        }
+      }
+    }
+  }
+}
+if {[llength $balance_cells]} {
+  set_placement_padding -instances [get_cells $balance_cells] \
+    -left $clock_cell_padding -right $clock_cell_padding
+}
 estimate_parasitics -placement
 set register_pins [register_clock_pins]
-set total 0.0
-foreach pin $register_pins {
-  set total [expr {$total + [clock_arrival $pin]}]
-}
-set mean_arrival [expr {$total / [llength $register_pins]}]
-set clock_branch_tolerance 17.0
-# Gated registers keep their branches, which the gates' sizes balanced.
+set mean [mean_arrival $register_pins]
+set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
+puts [format "Tree balance: registers %.1f to %.1f ps at SS, %.1f ps apart" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+# timing with the tree
+set ::clock_tree_built 1
+source flow/scenes.tcl
+
+# registers on branches of their own (flow/branches.tcl)
 set gated_pins {}
 dict for {name pins} $gate_registers {
   if {$name ne ""} {
@@ -487,33 +724,11 @@ dict for {name pins} $gate_registers {
     }
   }
 }
-foreach pin $register_pins {
-  if {[dict exists $gated_pins [get_full_name $pin]]} {
-    continue
-  }
-  set iterm [$block findITerm [get_full_name $pin]]
-  while {[clock_arrival $pin] - $mean_arrival > $clock_branch_tolerance} {
-    set buffer [chain_buffer $iterm]
-    if {$buffer eq ""} {
-      break
-    }
-    puts "Late branch [get_full_name $pin]: [format %.1f [expr {[clock_arrival $pin] - $mean_arrival}]] ps after the mean, [$buffer getName] removed"
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm Y] getNet]
-    foreach load [$output_net getITerms] {
-      if {[$load getInst] ne $buffer} {
-        $load connect $input_net
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
-    estimate_parasitics -placement
-  }
+set branch_cells [balance_branches $gated_pins func_slow placement]
+if {[llength $branch_cells]} {
+  set_placement_padding -instances [get_cells $branch_cells] \
+    -left $clock_cell_padding -right $clock_cell_padding
 }
-
-# timing with the tree
-set ::clock_tree_built 1
-source flow/scenes.tcl
 estimate_parasitics -placement
 
 report_clock_skew -digits 1

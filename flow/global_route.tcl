@@ -61,6 +61,24 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+
+# registers on branches of their own, again on the routes
+# Large clock nets read faster on the routes than on the placement's
+# estimates, and a chain of single buffers does not (flow/branches.tcl).
+source flow/branches.tcl
+set gated_pins {}
+set ::gate_of_net {}
+foreach pin [register_clock_pins] {
+  if {[clock_gate_ahead [$block findITerm [get_full_name $pin]]] ne ""} {
+    dict set gated_pins [get_full_name $pin] 1
+  }
+}
+set branch_cells [balance_branches $gated_pins func_slow global_routing]
+if {[llength $branch_cells]} {
+  set_placement_padding -instances [get_cells $branch_cells] \
+    -left $clock_cell_padding -right $clock_cell_padding
+}
+
 repair_design
 set repair_setup 1
 set repair_hold_margin $hold_margin

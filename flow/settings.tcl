@@ -51,6 +51,14 @@ set gate_leaf_buffer BUFx12_ASAP7_75t_R
 # A gate whose registers come later than the free registers by more than
 # this moves up the tree.
 set gate_tolerance 8.0
+# Once the tree is built, a clock buffer or gate whose registers come further
+# than this from the mean of all registers takes a step, in this many passes
+# from the top of the tree down (flow/clock_tree.tcl, tree balance).
+set tree_tolerance 8.0
+set tree_balance_passes 2
+# A register on a clock branch of its own is brought this near the mean
+# (flow/branches.tcl).
+set branch_tolerance 3.0
 # Clock buffers and gates keep this many sites free on either side once the
 # tree is built, so that no two of them share a short stretch of a row's
 # rails. The gated branches' leaf buffers stand at their registers'
