@@ -141,7 +141,7 @@ finding came with a failing case, and the flow or the plan carries the fix.
    * - CG-1
      - The stock tree builder balances gated against free branches only coarsely (84 to 330 ps of skew are known). A gate and its branch take about 90 ps at SS, so the port registers leave sign-off's 5%-or-30-ps rule and paths from late gated flops lose more than the setup margin.
      - high
-     - The tree stage places each gate at the centre of its flops, builds its branch first as one level of leaf buffers, lets the builder hang the gate at the depth its branch needs, then sizes the gate (or moves it up a level) until its flops' mean arrival meets the free flops'. The stage report gives skew, port-register skew and gated against free mean arrival at SS and FF.
+     - The tree stage places each gate at the centre of its flops, builds its branch first as one level of leaf buffers, lets the builder hang the gate at the depth its branch needs, then sizes the gate (or moves it up a level) until its flops' mean arrival meets the free flops'. In the partition a balance then steps the buffers and gates above the flops furthest from the mean, one step at a time while each lowers the flops' excess over 10 ps at SS and FF: another kind, alone or with a buffer of its own ahead of the cell or beside its parent. At the top, the flops on clock branches of their own and the scan lockup latches are brought to the mean at the tree and again on the global routes. The stage report gives skew, port-register skew and gated against free mean arrival at SS and FF.
      - Tree-stage report of every routed run (``runs/clock_gating.rst``), held to 28.7 ps (partition) and 62.3 ps (top) of skew and 15.9 and 17.1 ps at the port registers; sign-off's clocks check at both levels
    * - CG-2
      - Both shift SDCs hold ``scan_en`` at 1, and OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so shift timing leaves every gated register unclocked and its chain hops untimed, in the flow, in sign-off and in the hand-off SDC.

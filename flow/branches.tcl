@@ -201,3 +201,110 @@ proc balance_branches {gated_pins scene how} {
   }
   return $added
 }
+
+# The arrival of a latch's opening (falling) edge at its clock pin in a
+# scene, as sign-off takes it: midway between early and late, less the
+# edge's time at the clock's source. "" where none comes.
+proc latch_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp {\((\S+) v\) r \S+ f ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    # the clock is looked up in the scene's mode
+    set mode [sta::cmd_mode_name]
+    set_mode [sta::scene_mode_name [sta::find_scene $scene]]
+    set fall [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+    set_mode $mode
+    return [expr {($early + $late) / 2 - $fall}]
+  }
+  return ""
+}
+
+# Scan lockup latches. Sign-off counts a lockup's opening edge among the
+# clock pins whose spread it reads as the clock skew, and that edge comes
+# through the tree some 50 ps after the rising one; from R49b the lockups
+# stood one buffer ahead of their leaves (above), which left the top's
+# three lockups of chain 0 up to 46 ps after the registers' mean and
+# another 24 ps before it in R61 (69.7 ps of skew). balance_lockups moves
+# each lockup further than $branch_tolerance from the mean arrival of the
+# registers, a late one to the input net of the buffer that drives its
+# net, an early one behind a clock buffer of its own, one step at a time
+# while that brings it nearer. Returns the names of the buffers added.
+proc balance_lockups {lockups scene how} {
+  set block [ord::get_db_block]
+  set added {}
+  estimate_branches $how
+  set arrivals {}
+  foreach pin [register_clock_pins] {
+    set arrival [scene_arrival $pin $scene]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach inst $lockups {
+    set iterm [$inst findITerm CLK]
+    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+    set arrival [latch_arrival $pin $scene]
+    if {$arrival eq ""} {
+      continue
+    }
+    set before [expr {$arrival - $mean}]
+    set offset $before
+    set steps {}
+    # late: up to the input net of its net's driver, while that helps
+    while {$offset > $::branch_tolerance} {
+      set net [$iterm getNet]
+      set driver [chain_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      $iterm connect [[$driver findITerm A] getNet]
+      estimate_branches $how
+      set trial [expr {[latch_arrival $pin $scene] - $mean}]
+      if {abs($trial) >= abs($offset)} {
+        $iterm connect $net
+        estimate_branches $how
+        break
+      }
+      lappend steps "ahead of [$driver getName]"
+      set offset $trial
+    }
+    # early: behind a clock buffer of its own, of the kind that helps most
+    if {$offset < -$::branch_tolerance} {
+      set net [$iterm getNet]
+      set index [llength [lsearch -all -glob [lmap other [$block getInsts] {$other getName}] clkbuf_lockup_*]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_buffers 0]] clkbuf_lockup_$index]
+      set feed [odb::dbNet_create $block clknet_lockup_$index]
+      $feed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $feed
+      $iterm connect $feed
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set best ""
+      set best_offset $offset
+      foreach master $::clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_branches $how
+        set trial [expr {[latch_arrival $pin $scene] - $mean}]
+        if {abs($trial) < abs($best_offset) - 1.0} {
+          set best $master
+          set best_offset $trial
+        }
+      }
+      if {$best eq ""} {
+        $iterm connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $feed
+      } else {
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        lappend added [$buffer getName]
+        lappend steps "behind [$buffer getName] ($best)"
+        set offset $best_offset
+      }
+      estimate_branches $how
+    }
+    puts [format "Lockup %s: %+.1f ps from the registers' mean in %s, now %+.1f ps (%s)" [$inst getName] $before $scene $offset \
+      [expr {[llength $steps] ? [join $steps ", "] : "no step helps"}]]
+  }
+  return $added
+}

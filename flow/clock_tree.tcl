@@ -435,19 +435,20 @@ set_propagated_clock [all_clocks]
 # whole subtrees 13 ps either side of the mean, three receive deskew word
 # gates stayed 17 to 23 ps early at their smallest sizes and the receive
 # transcoder's pending words 14 to 16 ps late behind a buffer that the
-# builder put after their gates, 41.1 ps in all. From the top of the tree
-# down, each clock buffer or gate whose registers' mean arrival lies
-# further than $tree_tolerance from the mean of all registers takes the
-# step that brings it nearest, where one does by more than a picosecond:
-# another kind (of $clock_buffers, or of gate), alone or with a clock
-# buffer of its own either ahead of it or fed from its parent's input,
-# beside the parent. Every such cell of one depth tries each step at once;
-# one more round takes back a step that left its cell further off, with
-# the others taken, and a parent left without loads goes. The whole runs
-# $tree_balance_passes times, since a step high in the tree moves the
-# subtrees below it. Cells above a partition's clock pin or a lockup latch
-# keep their place, as placed above. Arrivals are the latest rise at the
-# slow corner, as for the gates.
+# builder put after their gates, 41.1 ps in all. The balance takes one
+# step at a time, each the one that most lowers the cost: the sum of the
+# squares by which registers lie further than $tree_tolerance from the mean
+# of all, at SS (latest rise) and at FF (earliest rise), so that hold at FF
+# is not bought with skew at SS.
+# Its candidates are the clock buffers and gates above the registers that
+# lie furthest out, in $tree_balance_candidates leaves: a late one may take
+# another kind or a clock buffer of its own fed from its parent's input
+# (beside the parent), an early one another kind or a clock buffer of its
+# own ahead of it. It stops when no step lowers the cost, or after
+# $tree_balance_steps steps. Cells above a partition's clock pin or a
+# lockup latch keep their place, as placed above. A step at a time, each
+# judged on every register, the balance neither chases a mean that its
+# steps move nor lets one step undo another.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -471,28 +472,11 @@ proc clock_output_pin {inst} {
   sta_pin $inst [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
 }
 set gate_kinds [lsort [lmap master [get_lib_cells */ICG*_ASAP7_75t_R] {get_name $master}]]
-# {cell {depth registers}} of every clock buffer and gate above a register
-proc clock_subtrees {} {
-  set block [ord::get_db_block]
-  set depths {}
-  set registers {}
+
+# the cells above a partition's clock pin or a lockup latch
+proc held_clock_cells {} {
   set held {}
-  foreach pin [register_clock_pins] {
-    set ancestors {}
-    set driver [clock_driver [[$block findITerm [get_full_name $pin]] getNet]]
-    while {$driver ne ""} {
-      lappend ancestors $driver
-      set driver [clock_driver [clock_input $driver]]
-    }
-    set depth [llength $ancestors]
-    foreach inst $ancestors {
-      incr depth -1
-      dict set depths [$inst getName] $depth
-      dict lappend registers [$inst getName] $pin
-    }
-  }
-  # the buffers above a partition's clock pin or a lockup latch
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getName] in $::hard_blocks} {
       set iterm [$inst findITerm $::block_clock_pin]
@@ -510,31 +494,43 @@ proc clock_subtrees {} {
       set driver [clock_driver [clock_input $driver]]
     }
   }
-  set subtrees {}
-  dict for {name depth} $depths {
-    if {![dict exists $held $name]} {
-      dict set subtrees $name [dict create depth $depth registers [dict get $registers $name]]
-    }
-  }
-  return $subtrees
+  return $held
 }
-proc subtree_offset {registers mean} {
-  expr {[mean_arrival $registers] - $mean}
-}
-proc balance_steps {kinds} {
-  set steps {}
-  foreach kind $kinds {
-    lappend steps [list kind {} $kind]
-    foreach how {ahead split} {
-      foreach master $::clock_buffers {
-        lappend steps [list $how $master $kind]
+
+# {cost outliers}: the cost of the registers' arrivals, and the registers
+# beyond the tolerance, furthest first, each as {pin excess late}.
+proc balance_cost {pins} {
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+  set mean_late [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set mean_early [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+  set cost 0.0
+  set outliers {}
+  foreach pin $pins l $late e $early {
+    set slow [expr {$l - $mean_late}]
+    set fast [expr {$e - $mean_early}]
+    set excess 0.0
+    set sign 0
+    foreach offset [list $slow $fast] {
+      set beyond [expr {abs($offset) - $::tree_tolerance}]
+      if {$beyond > 0} {
+        set cost [expr {$cost + $beyond * $beyond}]
+        if {$beyond > $excess} {
+          set excess $beyond
+          set sign [expr {$offset > 0}]
+        }
       }
     }
+    if {$excess > 0} {
+      lappend outliers [list $pin $excess $sign]
+    }
   }
-  return $steps
+  list $cost [lsort -real -decreasing -index 1 $outliers]
 }
-set buffer_steps [balance_steps $clock_buffers]
-set gate_steps [balance_steps $gate_kinds]
+
+# A step: {how master kind}, how being kind (kind alone), ahead or split
+# (a clock buffer of kind master ahead of the cell, or fed from its
+# parent's input), kind the cell's own. Returns the buffer and net added.
 proc apply_step {name step} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -559,143 +555,107 @@ proc apply_step {name step} {
   [$buffer findITerm Y] connect $feed
   [clock_input_iterm $inst] connect $feed
   $buffer setPlacementStatus PLACED
-  lappend ::balance_cells [$buffer getName]
   return [list $buffer $feed]
 }
+proc undo_step {name input kind added} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $kind]
+  [clock_input_iterm $inst] connect $input
+  if {[llength $added]} {
+    lassign $added buffer feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed
+    incr ::balance_index -1
+  }
+}
+# the steps that a cell may take towards the mean
+proc balance_steps {inst late} {
+  set kind [[$inst getMaster] getName]
+  set kinds [expr {[string match ICG* $kind] ? $::gate_kinds : $::clock_buffers}]
+  set steps [lmap other $kinds {expr {$other eq $kind ? [continue] : [list kind {} $other]}}]
+  if {$late} {
+    set parent [clock_driver [clock_input $inst]]
+    if {$parent eq "" || [[$parent getMaster] getName] ni $::clock_buffers} {
+      return $steps
+    }
+    set how split
+  } else {
+    set how ahead
+  }
+  foreach master $::clock_buffers {
+    lappend steps [list $how $master $kind]
+  }
+  return $steps
+}
+
 set balance_index 0
 set balance_cells {}
-proc node_steps {name} {
-  expr {[string match ICG* [[[[ord::get_db_block] findInst $name] getMaster] getName]] ? $::gate_steps : $::buffer_steps}
-}
-for {set pass 0} {$pass < $tree_balance_passes} {incr pass} {
-  estimate_parasitics -placement
-  set subtrees [clock_subtrees]
-  set depths [lsort -integer -unique [lmap {name entry} $subtrees {dict get $entry depth}]]
-  foreach depth $depths {
-    set register_pins [register_clock_pins]
-    set mean [mean_arrival $register_pins]
-    # {cell {before input kind}} of the cells of this depth that are off
-    set off {}
-    dict for {name entry} $subtrees {
-      if {[dict get $entry depth] != $depth} {
-        continue
-      }
-      set offset [subtree_offset [dict get $entry registers] $mean]
-      if {abs($offset) > $tree_tolerance} {
-        set inst [$block findInst $name]
-        dict set off $name [list $offset [clock_input $inst] [[$inst getMaster] getName]]
-      }
-    }
-    if {![dict size $off]} {
+set register_pins [register_clock_pins]
+set held [held_clock_cells]
+estimate_parasitics -placement
+lassign [balance_cost $register_pins] cost outliers
+puts [format "Tree balance: cost %.0f, %d registers out" $cost [llength $outliers]]
+for {set step_count 0} {$step_count < $tree_balance_steps && [llength $outliers]} {incr step_count} {
+  # candidates: the cells above the outermost registers of a few leaves
+  set candidates {}
+  set leaves {}
+  foreach outlier $outliers {
+    lassign $outlier pin excess late
+    set driver [clock_driver [[$block findITerm [get_full_name $pin]] getNet]]
+    if {$driver eq "" || [dict exists $leaves [$driver getName]]} {
       continue
     }
-    # each step, every cell of the depth at once
-    set results {}
-    set trial {}
-    set rounds 0
-    dict for {name entry} $off {
-      set rounds [expr {max($rounds, [llength [node_steps $name]])}]
-    }
-    for {set round 0} {$round < $rounds} {incr round} {
-      set applied {}
-      set saved_index $balance_index
-      set saved_cells $balance_cells
-      dict for {name entry} $off {
-        lassign $entry before input kind
-        set step [lindex [node_steps $name] $round]
-        if {$step eq ""} {
-          continue
-        }
-        lassign $step how master step_kind
-        set parent [clock_driver $input]
-        if {$how eq "split" && ($parent eq "" || [[$parent getMaster] getName] ni $clock_buffers)} {
-          continue
-        }
-        set added [apply_step $name $step]
-        if {[llength $added]} {
-          dict set trial $name $added
-        }
-        lappend applied $name
+    dict set leaves [$driver getName] 1
+    while {$driver ne ""} {
+      if {![dict exists $held [$driver getName]] && ![dict exists $candidates [$driver getName]]} {
+        dict set candidates [$driver getName] $late
       }
+      set driver [clock_driver [clock_input $driver]]
+    }
+    if {[dict size $leaves] >= $tree_balance_candidates} {
+      break
+    }
+  }
+  set best ""
+  set best_cost [expr {$cost - 1.0}]
+  dict for {name late} $candidates {
+    set inst [$block findInst $name]
+    set input [clock_input $inst]
+    set kind [[$inst getMaster] getName]
+    foreach step [balance_steps $inst $late] {
+      set added [apply_step $name $step]
       estimate_parasitics -placement
-      set mean [mean_arrival $register_pins]
-      foreach name $applied {
-        set inst [$block findInst $name]
-        if {[slowest_slew [concat [dict get $subtrees $name registers] [clock_output_pin $inst]]] > $clock_max_slew} {
-          continue
-        }
-        dict lappend results $name [list [lindex [node_steps $name] $round] [subtree_offset [dict get $subtrees $name registers] $mean]]
-      }
-      # back to where the depth started
-      dict for {name entry} $off {
-        lassign $entry before input kind
-        set inst [$block findInst $name]
-        $inst swapMaster [[ord::get_db] findMaster $kind]
-        [clock_input_iterm $inst] connect $input
-        if {[dict exists $trial $name]} {
-          lassign [dict get $trial $name] buffer feed
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $feed
-        }
-      }
-      set trial {}
-      set balance_index $saved_index
-      set balance_cells $saved_cells
-    }
-    # the best step of each cell
-    set chosen {}
-    dict for {name entry} $off {
-      lassign $entry before input kind
-      set best ""
-      set best_miss [expr {abs($before) - 1.0}]
-      if {[dict exists $results $name]} {
-        foreach result [dict get $results $name] {
-          lassign $result step offset
-          if {abs($offset) < $best_miss} {
-            set best $step
-            set best_miss [expr {abs($offset)}]
-          }
-        }
-      }
-      if {$best ne ""} {
-        dict set chosen $name $best
-      }
-    }
-    set added {}
-    dict for {name step} $chosen {
-      dict set added $name [apply_step $name $step]
-    }
-    # a step that left its cell further off, with the others taken, goes back
-    estimate_parasitics -placement
-    set mean [mean_arrival $register_pins]
-    dict for {name step} $chosen {
-      lassign [dict get $off $name] before input kind
       set inst [$block findInst $name]
-      set offset [subtree_offset [dict get $subtrees $name registers] $mean]
-      if {abs($offset) >= abs($before)} {
-        $inst swapMaster [[ord::get_db] findMaster $kind]
-        [clock_input_iterm $inst] connect $input
-        if {[llength [dict get $added $name]]} {
-          lassign [dict get $added $name] buffer feed
-          set ::balance_cells [lsearch -all -inline -not -exact $::balance_cells [$buffer getName]]
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $feed
+      if {[slowest_slew [list [clock_output_pin $inst]]] <= $clock_max_slew} {
+        set trial [lindex [balance_cost $register_pins] 0]
+        if {$trial < $best_cost} {
+          set best [list $name $step]
+          set best_cost $trial
         }
-        puts [format "Tree balance, pass $pass, depth %d: %s %+.1f ps, %s taken back at %+.1f ps" $depth $name $before $step $offset]
-      } else {
-        puts [format "Tree balance, pass $pass, depth %d: %s %+.1f ps, %s, now %+.1f ps" $depth $name $before $step $offset]
       }
+      undo_step $name $input $kind $added
     }
-    # a parent left without loads goes
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] in $clock_buffers} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [$output getITermCount] == 1 && [$output getBTermCount] == 0} {
-          puts "Tree balance: [$inst getName] left without loads, removed"
-          odb::dbInst_destroy $inst
-          odb::dbNet_destroy $output
-        }
-      }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best name step
+  set added [apply_step {*}$best]
+  if {[llength $added]} {
+    lappend balance_cells [[lindex $added 0] getName]
+  }
+  estimate_parasitics -placement
+  lassign [balance_cost $register_pins] cost outliers
+  puts [format "Tree balance, step %d: %s %s, cost %.0f, %d registers out" $step_count $name $step $cost [llength $outliers]]
+}
+# a parent left without loads goes
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_buffers} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getITermCount] == 1 && [$output getBTermCount] == 0} {
+      puts "Tree balance: [$inst getName] left without loads, removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
     }
   }
 }
@@ -704,8 +664,6 @@ if {[llength $balance_cells]} {
     -left $clock_cell_padding -right $clock_cell_padding
 }
 estimate_parasitics -placement
-set register_pins [register_clock_pins]
-set mean [mean_arrival $register_pins]
 set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
 puts [format "Tree balance: registers %.1f to %.1f ps at SS, %.1f ps apart" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
@@ -715,7 +673,7 @@ puts [format "Tree balance: registers %.1f to %.1f ps at SS, %.1f ps apart" \
 set ::clock_tree_built 1
 source flow/scenes.tcl
 
-# registers on branches of their own (flow/branches.tcl)
+# registers on branches of their own, and lockup latches (flow/branches.tcl)
 set gated_pins {}
 dict for {name pins} $gate_registers {
   if {$name ne ""} {
@@ -724,7 +682,8 @@ dict for {name pins} $gate_registers {
     }
   }
 }
-set branch_cells [balance_branches $gated_pins func_slow placement]
+set branch_cells [concat [balance_branches $gated_pins func_slow placement] \
+  [balance_lockups $lockups func_slow placement]]
 if {[llength $branch_cells]} {
   set_placement_padding -instances [get_cells $branch_cells] \
     -left $clock_cell_padding -right $clock_cell_padding

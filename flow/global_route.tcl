@@ -62,7 +62,7 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 
-# registers on branches of their own, again on the routes
+# registers on branches of their own and lockup latches, again on the routes
 # Large clock nets read faster on the routes than on the placement's
 # estimates, and a chain of single buffers does not (flow/branches.tcl).
 source flow/branches.tcl
@@ -73,7 +73,12 @@ foreach pin [register_clock_pins] {
     dict set gated_pins [get_full_name $pin] 1
   }
 }
-set branch_cells [balance_branches $gated_pins func_slow global_routing]
+set lockup_masters [regsub {_R$} $lockup_latch {_*}]
+set lockups [lmap inst [$block getInsts] {
+  expr {[string match $lockup_masters [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set branch_cells [concat [balance_branches $gated_pins func_slow global_routing] \
+  [balance_lockups $lockups func_slow global_routing]]
 if {[llength $branch_cells]} {
   set_placement_padding -instances [get_cells $branch_cells] \
     -left $clock_cell_padding -right $clock_cell_padding

@@ -51,11 +51,13 @@ set gate_leaf_buffer BUFx12_ASAP7_75t_R
 # A gate whose registers come later than the free registers by more than
 # this moves up the tree.
 set gate_tolerance 8.0
-# Once the tree is built, a clock buffer or gate whose registers come further
-# than this from the mean of all registers takes a step, in this many passes
-# from the top of the tree down (flow/clock_tree.tcl, tree balance).
-set tree_tolerance 8.0
-set tree_balance_passes 2
+# Once the tree is built, the balance steps clock buffers and gates until
+# few registers lie further than this from the mean (flow/clock_tree.tcl,
+# tree balance), over the cells above this many leaves at a time, for this
+# many steps at most (0: no balance).
+set tree_tolerance 10.0
+set tree_balance_candidates 4
+set tree_balance_steps 150
 # A register on a clock branch of its own is brought this near the mean
 # (flow/branches.tcl).
 set branch_tolerance 3.0

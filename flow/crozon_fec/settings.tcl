@@ -92,11 +92,6 @@ set unbuffered_ports {clk}
 
 # clock tree
 set block_clock_pin clk
-# The top's tree meets its stage's skew unaided (R59: 23.7 ps at SS against
-# 62.3), and the buffers above the partitions' clock pins and the lockup
-# latches, which the balance must leave, are its upper levels. Tried there,
-# the balance took the registers' mean 19 ps later for 9 ps more spread.
-set tree_balance_passes 0
 
 # timing repair (ps)
 # Hold repair keeps 15 ps in hand at the tree and the global route, as much
