@@ -221,9 +221,9 @@ proc latch_arrival {pin scene} {
 # Scan lockup latches. Sign-off counts a lockup's opening edge among the
 # clock pins whose spread it reads as the clock skew, and that edge comes
 # through the tree some 50 ps after the rising one; from R49b the lockups
-# stood one buffer ahead of their leaves (above), which left the top's
-# three lockups of chain 0 up to 46 ps after the registers' mean and
-# another 24 ps before it in R61 (69.7 ps of skew). balance_lockups moves
+# stood one buffer ahead of their leaves (flow/clock_tree.tcl), which left
+# three of the top's lockups up to 48 ps after the registers' mean at
+# sign-off and a fourth 21 ps before it in R61 (69.7 ps of skew). balance_lockups moves
 # each lockup further than $branch_tolerance from the mean arrival of the
 # registers, a late one to the input net of the buffer that drives its
 # net, an early one behind a clock buffer of its own, one step at a time
