@@ -50,8 +50,8 @@ View                                    Release 1.2 against release 1.1
 Release 1.3 (clock gating) is in progress at the head and not released;
 chip integration should keep release 1.2's views until it is. Against
 release 1.2, every hand-off view of release 1.3 changes, and so does the
-footprint (figures from R59, commit ``908727c``, the targets of ``make
-signoff handoff`` in a fresh clone, signed off as R60):
+footprint (figures from R62, commit ``4548791``, the targets of ``make
+signoff handoff power-split`` in a fresh clone, signed off with ``--record``):
 
 ======================================= ==================================================
 View                                    Release 1.3 against release 1.2
@@ -87,10 +87,10 @@ The bump array that the IR figures assume stays 8 by 5 a rail on a 50 um
 pitch, centred on the new outline, so each feed point moves with the
 centre (208 points a rail, in the top's sign-off configuration). In
 function mode the macro's registers see the mean clock arrival of
-483 ps at SS, 336 ps at TT and 255 ps at FF (sign-off's
-figures, R59; release 1.2: 500, 346 and 261 ps). At the workload the macro
-draws 182.6 mW with the memories at the specification's figures (release
-1.2: 198.3 mW), and the own IR check estimates 45.79 mW in shift mode
+506 ps at SS, 354 ps at TT and 269 ps at FF (sign-off's
+figures, R62; release 1.2: 500, 346 and 261 ps). At the workload the macro
+draws 182.8 mW with the memories at the specification's figures (release
+1.2: 198.3 mW), and the own IR check estimates 45.89 mW in shift mode
 (release 1.2: 45.9 mW). With release 1.3 the shift timing reaches every
 register behind the clock gates, and a change of ``scan_en`` must lead
 the next shift pulse of every phase by two shift periods (10 ns), the

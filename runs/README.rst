@@ -108,6 +108,10 @@ R59   ``908727c``  fec_port    relock, sign-off       +82.6    0        +12.3   
 R59   ``908727c``  crozon_fec  relock, sign-off       +77.1    0        +12.5     0        0     4,069 cells   28,856   ``prbs_relock.rst``
 R60   ``9a358e8``  fec_port    R59, sign-off again    +82.6    0        +12.3     0        0     6,213 cells   39,201   ``prbs_relock.rst``
 R60   ``9a358e8``  crozon_fec  R59, sign-off again    +77.1    0        +12.5     0        0     4,069 cells   28,856   ``prbs_relock.rst``
+R61   ``0f70fc0``  fec_port    balance, sign-off      +94.8    0        +13.6     0        0     6,267 cells   39,923   ``tree_balance.rst``
+R61   ``0f70fc0``  crozon_fec  balance, sign-off      +61.5    0        +13.8     0        0     4,056 cells   28,428   ``tree_balance.rst``
+R62   ``4548791``  fec_port    balance, sign-off      +86.1    0        +13.4     0        0     6,222 cells   39,316   ``tree_balance.rst``
+R62   ``4548791``  crozon_fec  balance, sign-off      +63.8    0        +12.6     0        0     4,093 cells   28,302   ``tree_balance.rst``
 ===== ============ =========== ====================== ======== ======== ========= ======== ===== ============= ======== ===============================
 
 R1 and R2 synthesized the RTL of ``e788856`` with the offset count set in a
@@ -196,3 +200,13 @@ R58 to R60 carry the PRBS checkers' reload (``prbs_relock.rst``). R58 and
 R59 are fresh clones of ``0e16185`` and ``908727c``, and R60 signs off
 R59's layouts again at ``9a358e8``, whose bench catches a mutant that R59's
 let through; only the bench changed between them.
+
+R61 and R62 balance the clock trees (``tree_balance.rst``): fresh clones of
+``0f70fc0`` and ``4548791`` with ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--record`` (R62 then ``make handoff power-split``). R61's
+layouts failed the partition's floorplan check and raised the top's
+sign-off clock skew, and were not kept. The working copies between them
+were judged at the tree stage, the routed partition's hold buffers or
+``signoff run --only clocks`` and have no row; the record gives each.
+``crozon_fec_routed_r62.png`` is R62's routed top, drawn by ``make
+pictures``.
