@@ -400,7 +400,8 @@ foreach inst $partitions {
 # SS against the registers' 491 to 521 ps, and set sign-off's clock skew
 # (101 ps, R48). Each lockup moves from its leaf buffer to that buffer's
 # input net, one buffer ahead, and a leaf buffer left without loads goes
-# (R49b: 62.1 ps).
+# (R49b: 62.1 ps); balance_lockups (flow/branches.tcl) then moves each
+# further where that brings its opening edge nearer the registers' mean.
 # The latches pass scan data between shift phases only.
 set lockup_masters [regsub {_R$} $lockup_latch {_*}]
 set lockups [lmap inst [$block getInsts] {
