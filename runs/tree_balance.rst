@@ -71,8 +71,7 @@ a depth at once, SS and FF scaled by the means      29.0      17.4      2,071   
 the same, FF at half weight                         33.9      23.1      2,467   49.1%
 the same, FF at full weight, 3 passes               36.6      18.3      -       -
 the same, 7 ps                                      39.9      20.9      -       -
-a depth at once, a depth's steps undone where the
-spread widened: SS and FF / SS                      39.6/29.7 23.3/12.4 -       -
+a depth at once, undone if wider: SS and FF / SS    39.6/29.7 23.3/12.4 -       -
 one cell a parent at a time: SS and FF / SS         30.2/41.7 15.9/15.8 -       -
 the same, trials against the round's first means   36.2/27.9 17.6/9.2  -       -
 the same, against the means before the balance      78.4/68.5 27.7/24.1 -       -
