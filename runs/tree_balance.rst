@@ -73,7 +73,7 @@ the same, FF at full weight, 3 passes               36.6      18.3      -       
 the same, 7 ps                                      39.9      20.9      -       -
 a depth at once, undone if wider: SS and FF / SS    39.6/29.7 23.3/12.4 -       -
 one cell a parent at a time: SS and FF / SS         30.2/41.7 15.9/15.8 -       -
-the same, trials against the round's first means   36.2/27.9 17.6/9.2  -       -
+the same, trials against the round's means          36.2/27.9 17.6/9.2  -       -
 the same, against the means before the balance      78.4/68.5 27.7/24.1 -       -
 one step at a time, SS and FF, 8 ps                 28.0      15.1      -       -
 one step at a time, SS and FF, 10 ps (``4548791``)  23.2      8.3       1,932   48.9%
